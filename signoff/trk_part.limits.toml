@@ -1,0 +1,24 @@
+# Tracking partition (trk_part): limits from the specification.
+# The partition is hardened once and placed four times in trk_top.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000                  # twice the planned 17,000 cells of the partition
+
+[limits]
+ir_drop_pct = 1.5              # the partition's share of the 3% static drop per rail
+
+[routing]
+top_layer = "Metal5"           # partition signals on Metal2 to Metal5
+top_supply_layer = "TopMetal1" # partition grid on Metal5 and TopMetal1
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.695              # 115 MHz at slow_1p08V_125C
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0               # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.25]

@@ -1,0 +1,18 @@
+// simulation model of the kit's clock gate, for the project's own runs
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+
+  reg enable_latched;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latched <= GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
