@@ -4,8 +4,9 @@ package trk_pkg;
   localparam int LANES = 2;
 
   // update interval and contexts in flight follow from the lanes
+  // an update holds its context for 59 cycles, so contexts = ceil(59 / INTERVAL)
   localparam int INTERVAL = (LANES == 3) ? 22 : 32;
-  localparam int CONTEXTS = (LANES == 3) ? 4 : 3;
+  localparam int CONTEXTS = (LANES == 3) ? 3 : 2;
 
   localparam int CHANNELS = 512;
   localparam int PARTITIONS = 4;
