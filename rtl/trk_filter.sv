@@ -77,6 +77,10 @@ module trk_filter
     return value[15:0];
   endfunction
 
+  function automatic int earliest(input int first, input int second);
+    return (first < second) ? first : second;
+  endfunction
+
   // 24-bit multiplier operand from a 40-bit register
   function automatic logic [23:0] view(input logic [39:0] value, input int shift);
     logic signed [39:0] shifted;
@@ -1862,7 +1866,7 @@ module trk_filter
     .value     (tag_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(3), .STAGES(STAGES)) u_profile (
+  trk_filter_stage_reg #(.WIDTH(3), .STAGES(STAGES), .FIRST(stage_at(OP_READ7, 3))) u_profile (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1871,7 +1875,7 @@ module trk_filter
     .value     (profile_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(4), .STAGES(STAGES)) u_lock_count (
+  trk_filter_stage_reg #(.WIDTH(4), .STAGES(STAGES), .FIRST(stage_at(OP_READ7, 3))) u_lock_count (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1880,7 +1884,7 @@ module trk_filter
     .value     (lock_count_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(23), .STAGES(STAGES)) u_amplitude (
+  trk_filter_stage_reg #(.WIDTH(23), .STAGES(STAGES), .FIRST(stage_at(OP_READ7, 3))) u_amplitude (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1889,7 +1893,7 @@ module trk_filter
     .value     (amplitude_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(16), .STAGES(STAGES)) u_phase (
+  trk_filter_stage_reg #(.WIDTH(16), .STAGES(STAGES), .FIRST(earliest(earliest(stage_at(OP_READ0, 3), stage_at(OP_PHASE_Q, 3)), stage_at(OP_PHASE_I, 1)))) u_phase (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1898,7 +1902,7 @@ module trk_filter
     .value     (phase_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(32), .STAGES(STAGES)) u_frequency (
+  trk_filter_stage_reg #(.WIDTH(32), .STAGES(STAGES), .FIRST(earliest(earliest(stage_at(OP_READ0, 3), stage_at(OP_FREQUENCY_I, 3)), stage_at(OP_FREQUENCY_Q, 3)))) u_frequency (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1907,7 +1911,7 @@ module trk_filter
     .value     (frequency_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(16), .STAGES(STAGES)) u_rate (
+  trk_filter_stage_reg #(.WIDTH(16), .STAGES(STAGES), .FIRST(earliest(earliest(stage_at(OP_READ0, 3), stage_at(OP_RATE_I, 3)), stage_at(OP_RATE_Q, 3)))) u_rate (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1916,7 +1920,7 @@ module trk_filter
     .value     (rate_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_p00 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(earliest(earliest(earliest(stage_at(OP_READ1, 3), stage_at(OP_P00_I, 3)), stage_at(OP_P00_Q, 3)), stage_at(OP_PRED_P00, 1)))) u_p00 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1925,7 +1929,7 @@ module trk_filter
     .value     (p00_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_p01 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(earliest(earliest(earliest(stage_at(OP_READ2, 3), stage_at(OP_P01_I, 3)), stage_at(OP_P01_Q, 3)), stage_at(OP_PRED_P01, 1)))) u_p01 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1934,7 +1938,7 @@ module trk_filter
     .value     (p01_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_p02 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(earliest(earliest(earliest(stage_at(OP_READ3, 3), stage_at(OP_P02_I, 3)), stage_at(OP_P02_Q, 3)), stage_at(OP_PRED_P02, 1)))) u_p02 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1943,7 +1947,7 @@ module trk_filter
     .value     (p02_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_p11 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(earliest(earliest(earliest(stage_at(OP_READ4, 3), stage_at(OP_P11_I, 3)), stage_at(OP_P11_Q, 3)), stage_at(OP_PRED_P11, 1)))) u_p11 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1952,7 +1956,7 @@ module trk_filter
     .value     (p11_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_p12 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(earliest(earliest(earliest(stage_at(OP_READ5, 3), stage_at(OP_P12_I, 3)), stage_at(OP_P12_Q, 3)), stage_at(OP_PRED_P12, 1)))) u_p12 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1961,7 +1965,7 @@ module trk_filter
     .value     (p12_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_p22 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(earliest(earliest(earliest(stage_at(OP_READ6, 3), stage_at(OP_P22_I, 3)), stage_at(OP_P22_Q, 3)), stage_at(OP_PRED_P22, 1)))) u_p22 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1970,7 +1974,7 @@ module trk_filter
     .value     (p22_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_q00 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_PROFILE0, 2))) u_q00 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1979,7 +1983,7 @@ module trk_filter
     .value     (q00_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_q01 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_PROFILE1, 2))) u_q01 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1988,7 +1992,7 @@ module trk_filter
     .value     (q01_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_q02 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_PROFILE2, 2))) u_q02 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -1997,7 +2001,7 @@ module trk_filter
     .value     (q02_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_q11 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_PROFILE3, 2))) u_q11 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2006,7 +2010,7 @@ module trk_filter
     .value     (q11_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_q12 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_PROFILE4, 2))) u_q12 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2015,7 +2019,7 @@ module trk_filter
     .value     (q12_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_q22 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_PROFILE5, 2))) u_q22 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2024,7 +2028,7 @@ module trk_filter
     .value     (q22_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_noise_term (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_PROFILE6, 2))) u_noise_term (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2033,7 +2037,7 @@ module trk_filter
     .value     (noise_term_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(23), .STAGES(STAGES)) u_magnitude (
+  trk_filter_stage_reg #(.WIDTH(23), .STAGES(STAGES), .FIRST(stage_at(OP_MAGNITUDE, 1))) u_magnitude (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2042,7 +2046,7 @@ module trk_filter
     .value     (magnitude_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_amplitude_norm (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_NORMALIZE, 1))) u_amplitude_norm (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2051,7 +2055,7 @@ module trk_filter
     .value     (amplitude_norm_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_zi (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_NORMALIZE, 1))) u_zi (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2060,7 +2064,7 @@ module trk_filter
     .value     (zi_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_zq (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_NORMALIZE, 1))) u_zq (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2069,7 +2073,7 @@ module trk_filter
     .value     (zq_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(4), .STAGES(STAGES)) u_norm_shift (
+  trk_filter_stage_reg #(.WIDTH(4), .STAGES(STAGES), .FIRST(stage_at(OP_NORMALIZE, 1))) u_norm_shift (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2078,7 +2082,7 @@ module trk_filter
     .value     (norm_shift_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_noise (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_NORMALIZE_NOISE, 1))) u_noise (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2087,7 +2091,7 @@ module trk_filter
     .value     (noise_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(23), .STAGES(STAGES)) u_amplitude_next (
+  trk_filter_stage_reg #(.WIDTH(23), .STAGES(STAGES), .FIRST(stage_at(OP_AMPLITUDE, 1))) u_amplitude_next (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2096,7 +2100,7 @@ module trk_filter
     .value     (amplitude_next_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(16), .STAGES(STAGES)) u_phase_pred (
+  trk_filter_stage_reg #(.WIDTH(16), .STAGES(STAGES), .FIRST(stage_at(OP_PHASE_PRED, 1))) u_phase_pred (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2105,7 +2109,7 @@ module trk_filter
     .value     (phase_pred_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(32), .STAGES(STAGES)) u_frequency_pred (
+  trk_filter_stage_reg #(.WIDTH(32), .STAGES(STAGES), .FIRST(stage_at(OP_FREQUENCY_PRED, 1))) u_frequency_pred (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2114,7 +2118,7 @@ module trk_filter
     .value     (frequency_pred_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(16), .STAGES(STAGES)) u_residual (
+  trk_filter_stage_reg #(.WIDTH(16), .STAGES(STAGES), .FIRST(stage_at(OP_TRIG, 1))) u_residual (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2123,7 +2127,7 @@ module trk_filter
     .value     (residual_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(17), .STAGES(STAGES)) u_cosine (
+  trk_filter_stage_reg #(.WIDTH(17), .STAGES(STAGES), .FIRST(stage_at(OP_TRIG, 1))) u_cosine (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2132,7 +2136,7 @@ module trk_filter
     .value     (cosine_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(17), .STAGES(STAGES)) u_sine (
+  trk_filter_stage_reg #(.WIDTH(17), .STAGES(STAGES), .FIRST(stage_at(OP_TRIG, 1))) u_sine (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2141,7 +2145,7 @@ module trk_filter
     .value     (sine_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_b00 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_B00, 1))) u_b00 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2150,7 +2154,7 @@ module trk_filter
     .value     (b00_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_b01 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_B01, 1))) u_b01 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2159,7 +2163,7 @@ module trk_filter
     .value     (b01_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_b02 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_B02, 1))) u_b02 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2168,7 +2172,7 @@ module trk_filter
     .value     (b02_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_b11 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_B11, 1))) u_b11 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2177,7 +2181,7 @@ module trk_filter
     .value     (b11_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_b12 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_B12, 1))) u_b12 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2186,7 +2190,7 @@ module trk_filter
     .value     (b12_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_mc (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_MC, 3))) u_mc (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2195,7 +2199,7 @@ module trk_filter
     .value     (mc_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_ms (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_MS, 3))) u_ms (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2204,7 +2208,7 @@ module trk_filter
     .value     (ms_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_hi (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_HI, 3))) u_hi (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2213,7 +2217,7 @@ module trk_filter
     .value     (hi_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_hq (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_HQ, 3))) u_hq (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2222,7 +2226,7 @@ module trk_filter
     .value     (hq_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_ni0 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_NI0, 1))) u_ni0 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2231,7 +2235,7 @@ module trk_filter
     .value     (ni0_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_nq0 (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_NQ0, 1))) u_nq0 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2240,7 +2244,7 @@ module trk_filter
     .value     (nq0_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_ni (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_NI, 3))) u_ni (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2249,7 +2253,7 @@ module trk_filter
     .value     (ni_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_nq (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(stage_at(OP_NQ, 3))) u_nq (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2258,7 +2262,7 @@ module trk_filter
     .value     (nq_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_hhi (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_HHI, 3))) u_hhi (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2267,7 +2271,7 @@ module trk_filter
     .value     (hhi_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_hhq (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_HHQ, 3))) u_hhq (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2276,7 +2280,7 @@ module trk_filter
     .value     (hhq_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_lock_p (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_LOCK_P_C, 3), stage_at(OP_LOCK_P_S, 3)))) u_lock_p (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2285,7 +2289,7 @@ module trk_filter
     .value     (lock_p_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_lock_q (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_LOCK_Q_C, 3), stage_at(OP_LOCK_Q_S, 3)))) u_lock_q (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2294,7 +2298,7 @@ module trk_filter
     .value     (lock_q_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(4), .STAGES(STAGES)) u_lock_count_next (
+  trk_filter_stage_reg #(.WIDTH(4), .STAGES(STAGES), .FIRST(stage_at(OP_LOCK, 1))) u_lock_count_next (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2303,7 +2307,7 @@ module trk_filter
     .value     (lock_count_next_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(1), .STAGES(STAGES)) u_frequency_lock (
+  trk_filter_stage_reg #(.WIDTH(1), .STAGES(STAGES), .FIRST(stage_at(OP_LOCK, 1))) u_frequency_lock (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2312,7 +2316,7 @@ module trk_filter
     .value     (frequency_lock_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(1), .STAGES(STAGES)) u_phase_lock (
+  trk_filter_stage_reg #(.WIDTH(1), .STAGES(STAGES), .FIRST(stage_at(OP_LOCK, 1))) u_phase_lock (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2321,7 +2325,7 @@ module trk_filter
     .value     (phase_lock_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES)) u_s (
+  trk_filter_stage_reg #(.WIDTH(40), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_S_I, 3), stage_at(OP_S_Q, 3)))) u_s (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2330,7 +2334,7 @@ module trk_filter
     .value     (s_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_mantissa (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_RECIPROCAL_I, 1), stage_at(OP_RECIPROCAL_Q, 1)))) u_mantissa (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2339,7 +2343,7 @@ module trk_filter
     .value     (mantissa_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(6), .STAGES(STAGES)) u_exponent (
+  trk_filter_stage_reg #(.WIDTH(6), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_RECIPROCAL_I, 1), stage_at(OP_RECIPROCAL_Q, 1)))) u_exponent (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2348,7 +2352,7 @@ module trk_filter
     .value     (exponent_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_seed (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_RECIPROCAL_I, 1), stage_at(OP_RECIPROCAL_Q, 1)))) u_seed (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2357,7 +2361,7 @@ module trk_filter
     .value     (seed_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_t (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_T_I, 3), stage_at(OP_T_Q, 3)))) u_t (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2366,7 +2370,7 @@ module trk_filter
     .value     (t_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_y (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_Y_I, 3), stage_at(OP_Y_Q, 3)))) u_y (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2375,7 +2379,7 @@ module trk_filter
     .value     (y_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_g0 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_G0_I, 3), stage_at(OP_G0_Q, 3)))) u_g0 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2384,7 +2388,7 @@ module trk_filter
     .value     (g0_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_g1 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_G1_I, 3), stage_at(OP_G1_Q, 3)))) u_g1 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2393,7 +2397,7 @@ module trk_filter
     .value     (g1_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_g2 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_G2_I, 3), stage_at(OP_G2_Q, 3)))) u_g2 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2402,7 +2406,7 @@ module trk_filter
     .value     (g2_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_k0 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_K0_I, 3), stage_at(OP_K0_Q, 3)))) u_k0 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2411,7 +2415,7 @@ module trk_filter
     .value     (k0_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_k1 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_K1_I, 3), stage_at(OP_K1_Q, 3)))) u_k1 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2420,7 +2424,7 @@ module trk_filter
     .value     (k1_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_k2 (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(earliest(stage_at(OP_K2_I, 3), stage_at(OP_K2_Q, 3)))) u_k2 (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2429,7 +2433,7 @@ module trk_filter
     .value     (k2_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_phase_step (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_PHASE_STEP, 3))) u_phase_step (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2438,7 +2442,7 @@ module trk_filter
     .value     (phase_step_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES)) u_residual_q (
+  trk_filter_stage_reg #(.WIDTH(24), .STAGES(STAGES), .FIRST(stage_at(OP_RESIDUAL_Q, 1))) u_residual_q (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2447,7 +2451,7 @@ module trk_filter
     .value     (residual_q_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(32), .STAGES(STAGES)) u_frequency_word (
+  trk_filter_stage_reg #(.WIDTH(32), .STAGES(STAGES), .FIRST(stage_at(OP_FREQUENCY_WORD, 1))) u_frequency_word (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),
@@ -2456,7 +2460,7 @@ module trk_filter
     .value     (frequency_word_q)
   );
 
-  trk_filter_stage_reg #(.WIDTH(16), .STAGES(STAGES)) u_phase_correction (
+  trk_filter_stage_reg #(.WIDTH(16), .STAGES(STAGES), .FIRST(stage_at(OP_PHASE_CORRECTION, 1))) u_phase_correction (
     .clk       (clk),
     .scan_en   (scan_en),
     .wrap      (wrap),

@@ -1,6 +1,7 @@
 module trk_filter_stage_reg #(
   parameter int WIDTH = 8,
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter int FIRST = 0
 ) (
   input  logic                         clk,
   input  logic                         scan_en,
@@ -10,15 +11,20 @@ module trk_filter_stage_reg #(
   output logic [STAGES-1:0][WIDTH-1:0] value
 );
 
-  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+  // stages ahead of the first write hold nothing, so they get no flops
+  for (genvar stage = 0; stage < FIRST; stage++) begin : g_unused
+    assign value[stage] = '0;
+  end
+
+  for (genvar stage = FIRST; stage < STAGES; stage++) begin : g_stage
     logic             enable;
     logic [WIDTH-1:0] next;
     logic [WIDTH-1:0] held;
 
     // a value moves to the next stage at the wrap unless that stage's own write replaces it
-    if (stage == 0) begin : g_first
-      assign enable = write[0];
-      assign next = write_data[0];
+    if (stage == FIRST) begin : g_first
+      assign enable = write[stage];
+      assign next = write_data[stage];
     end else begin : g_later
       assign enable = write[stage] | wrap;
       assign next = write[stage] ? write_data[stage] : value[stage-1];
