@@ -1,0 +1,76 @@
+# floorplan
+# The die follows the partition's outline: four partitions in a row with
+# their channels, a margin on each side, and the height from the aspect ratio.
+set partition_master trk_part
+set partition_count 4
+set partition_channel 30.0
+set aspect_ratio 1.6
+set core_margin 45.0
+set site_name CoreSite
+
+# memories
+# Each observation buffer is a facing pair like the partition's, flush with
+# the south edge and with one end of the core.
+set memory_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set memory_count 4
+set memory_channel 50.0
+set memory_orientations {lower MX upper R0}
+set macro_halo 4.0
+set grid_halo 2.0
+
+# pins
+# The south edge carries the pin order file from west to east, centred on
+# the die. The west edge holds its groups from the south end of the logic
+# strip upwards.
+set south_pin_layer Metal4
+set south_pin_pitch 4.80
+set south_pin_group_gap 24.0
+set south_pin_size {0.20 1.20}
+set west_pin_layer Metal5
+set west_pin_pitch 2.52
+set west_pin_group_gap 12.6
+set west_pin_size {1.20 0.20}
+set west_pin_groups {
+  apb    {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}
+  apb_clock {pclk presetn}
+  strobe {meas_strobe}
+  scan   {scan_en test_mode scan_in scan_out}
+}
+
+# power grid
+# TopMetal2 straps stay under 5 um wide, so the wide-line spacing rule
+# (TM2.bR) never applies to them.
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 3.28
+set strap_pitch 60.0
+set strap_offset 12.0
+set top_strap_layer TopMetal2
+set top_strap_width 4.80
+set top_strap_pitch 60.0
+
+# Straps over each memory land on its Metal4 supply stripes, which repeat
+# every 11.24 um. The two halves of the array are offset from each other by
+# 2.41 um, so each strap is placed to overlap the stripe of its own net in
+# both halves by at least 1.5 um. The offset is the centre of the first
+# (VDD) strap from the bank's origin.
+# Grids of the memories and partitions reach half as far beyond them as the
+# row cut, or the first rail beside each bank finds no strap to climb to.
+set memory_strap_width 3.10
+set memory_strap_pitch 11.24
+set memory_strap_offset 4.55
+set memory_strap_spacing 2.20
+
+# scan
+set scan_chains {clk {24 25 26 27 28 29 30} pclk {31}}
+set scan_edge west
+set partition_scan_chains 6
+
+# placement
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set place_density 0.75
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set tie_separation 10.0
