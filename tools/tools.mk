@@ -1,0 +1,61 @@
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+TOOL_THREADS ?= 4
+EQUIVALENCE_WALL_S ?= 900
+
+# run-time macro list
+$(TECH_DIR)/macros.mk: tools/tech_setup.tcl
+	tclsh tools/tech_setup.tcl $(TECH_DIR)
+
+# synthesis of one level
+# $(call synthesize,TOP,SDC,BLACKBOXES,FOLDER)
+define synthesize
+	@mkdir -p $4
+	SYNTH_TOP=$1 SYNTH_SDC=$2 SYNTH_BLACKBOXES="$3" SYNTH_DIR=$4 \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
+	SYNTH_RESETS="$(RESETS_$1)" SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	$(SYNTHESIS) tools/synth.tcl > $4/synth.log 2>&1 || (tail -20 $4/synth.log; false)
+	@grep -h "FLOW-040\|PROOF-001" $4/synth.log
+	@cat $4/counts.txt
+endef
+
+# one layout stage, from the stage script and the database before it
+# $(call layout_stage,SCRIPT,OUTPUT_BASE,INPUT_DATABASE)
+define layout_stage
+	@mkdir -p $(dir $2)logs
+	STAGE_INPUT=$3 STAGE_OUTPUT=$2 \
+	$(LAYOUT) -threads $(TOOL_THREADS) -no_init -no_splash -exit \
+	  -log $(dir $2)logs/$(notdir $2).log $1 > /dev/null \
+	  || (tail -20 $(dir $2)logs/$(notdir $2).log; false)
+endef
+
+# equivalence of a layout netlist with the RTL, scan held off
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below. Only exit 0
+# is a proof: 2 means no answer within the budget.
+# $(call prove_netlist,TOP,NETLIST,FOLDER,SYNTHESIS_STAGES,CLOCKS)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = $(subst $(space),$(comma)$(space),$(foreach item,$1,'$(item)'))
+
+define prove_netlist
+	@rm -rf $3 && mkdir -p $3/inputs
+	$(SYNTHESIS) ref --top $1 --remove-port scan_out --threads $(TOOL_THREADS) \
+	  $(foreach lib,$(STD_SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(lib)) \
+	  --findings $3/inputs/reference.findings -o $3/inputs/reference.v $(RTL_FILES) \
+	  > $3/reference.log 2>&1 || (tail -20 $3/reference.log; false)
+	tclsh tools/drop_port.tcl $1 scan_out $2 $3/inputs/netlist.v
+	cp -r $4 $3/inputs/stages
+	sed -e "s|@TOP@|$1|g" -e "s|@WALL@|$(EQUIVALENCE_WALL_S)|g" \
+	  -e "s|@THREADS@|$(TOOL_THREADS)|g" -e "s|@CLOCKS@|$(call quoted_list,$5)|g" \
+	  -e "s|@LIBS@|$(call quoted_list,$(STD_SLOW_LIB) $(MACRO_SLOW_LIBS))|g" \
+	  tools/equivalence.yaml.in > $3/job.yaml
+	cd $$(realpath $3) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
