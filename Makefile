@@ -1,0 +1,93 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+TECH_DIR := $(SYNTH_DIR)/tech
+FLOW_DIR := $(CURDIR)/flow
+
+# technology
+PDK_DIR := $(PDK_ROOT)/ihp-sg13g2
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STD_DIR := $(PDK_DIR)/libs.ref/sg13g2_stdcell
+# the flow platform's technology LEF, which is the one sign-off reads the DEF with
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(STD_DIR)/lef/sg13g2_stdcell.lef
+STD_SLOW_LIB := $(STD_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_FAST_LIB := $(STD_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STD_TYP_LIB := $(STD_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+TIE_HIGH_CELL := sg13g2_tiehi L_HI
+TIE_LOW_CELL := sg13g2_tielo L_LO
+SDC_HELPER_DIR := /opt/signoff
+
+# cells that repair never picks
+DONT_USE_CELLS := sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll* sg13g2_antennanp \
+  sg13g2_fill_* sg13g2_decap_*
+
+# Synthesis maps every register to a flop with Q alone, which the layout
+# later swaps for its scan twin. Clock gates come only from the RTL.
+SYNTH_DONT_USE := $(filter-out sg13g2_slgcp_1,$(DONT_USE_CELLS)) \
+  sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dlygate*
+
+# design
+RESETS_trk_part := rst_n
+RESETS_trk_top := rst_n presetn
+RTL_PACKAGES := rtl/trk_pkg.sv $(sort $(filter-out rtl/trk_pkg.sv,$(wildcard rtl/*_pkg.sv)))
+RTL_FILES := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv)))
+
+export PDK_ROOT FLOW_HOME PLATFORM_DIR FLOW_DIR TECH_LEF SC_LEF STD_SLOW_LIB
+export TIE_HIGH_CELL TIE_LOW_CELL DONT_USE_CELLS MACRO_LEFS MACRO_SLOW_LIBS MACRO_WITHDRAWN
+
+.PHONY: all synth ci ci-flow ci-signoff mem-inventory FORCE
+all: ci-flow
+
+include tools/tools.mk
+include $(TECH_DIR)/macros.mk
+
+# A stamp changes only when the content of its inputs does, so a rebuilt
+# but identical netlist or a touched script does not rerun what follows.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(TECH_DIR)/macros.mk
+
+$(SYNTH_DIR)/trk_part/inputs.sum: $(SYNTH_INPUTS) constraints/trk_part.func.sdc \
+  constraints/trk_part.common.sdc FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(SYNTH_DIR)/trk_part/trk_part.v: $(SYNTH_DIR)/trk_part/inputs.sum
+	$(call synthesize,trk_part,constraints/trk_part.func.sdc,,$(@D))
+
+$(SYNTH_DIR)/trk_top/inputs.sum: $(SYNTH_INPUTS) constraints/trk_top.func.sdc \
+  constraints/trk_top.common.sdc FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(SYNTH_DIR)/trk_top/trk_top.v: $(SYNTH_DIR)/trk_top/inputs.sum
+	$(call synthesize,trk_top,constraints/trk_top.func.sdc,trk_part,$(@D))
+
+synth: $(SYNTH_DIR)/trk_part/trk_part.v $(SYNTH_DIR)/trk_top/trk_top.v
+
+# memory inventory of both levels
+mem-inventory: $(SYNTH_DIR)/trk_part/trk_part.v $(SYNTH_DIR)/trk_top/trk_top.v
+	tclsh scripts/mem_inventory.tcl $(SYNTH_DIR)/trk_part/trk_part.v $(SYNTH_DIR)/trk_top/trk_top.v
+
+include flow/trk_part.mk
+include $(wildcard flow/trk_top.mk)
+
+# what CI runs on every landing
+ci-flow: synth mem-inventory part-place part-equivalence part-inventory part-check
+
+ci-signoff:
+	signoff run signoff/trk_part.toml --only lock,design,bench
+	signoff run signoff/trk_top.toml --only lock,design,bench
+
+ci: ci-signoff ci-flow part-early top-early
+
+FORCE:
