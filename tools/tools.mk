@@ -59,3 +59,16 @@ define prove_netlist
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
+
+# four-state simulation of a file list, without cell timing
+# $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS)
+SIMULATION_THREADS ?= 2
+SIMULATION_WALL_S ?= 1800
+simulate = timeout $(SIMULATION_WALL_S) $(SIMULATOR) sim -f $1 --top $2 -nospecify -DFUNCTIONAL \
+  --threads $(SIMULATION_THREADS) $4 > $3 2>&1
+
+# one OpenROAD Tcl script in the layout tool, its output in a log
+# $(call layout_script,SCRIPT,LOG,THREADS)
+LAYOUT_WALL_S ?= 1800
+layout_script = timeout $(LAYOUT_WALL_S) $(LAYOUT) -threads $3 -no_init -no_splash -exit \
+  -log $2 $1 > /dev/null 2>&1
