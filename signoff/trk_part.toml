@@ -1,0 +1,46 @@
+include = "signoff/trk_part.limits.toml"
+design = "designs/trk_part.json"
+
+[files]
+synth = "build/synth/trk_part/trk_part.v"
+def = "build/trk_part/final/trk_part.def"
+gds = "build/trk_part/final/trk_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trk_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trk_part.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# partition ports are registered on both sides, so each side keeps 40% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets arrive synchronized from the top, whose synchronizers take the bypass; the port keeps one test interface on every level"

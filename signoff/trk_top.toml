@@ -1,0 +1,47 @@
+include = "signoff/trk_top.limits.toml"
+design = "designs/trk_top.json"
+
+[files]
+synth = "build/synth/trk_top/trk_top.v"
+def = "build/trk_top/final/trk_top.def"
+gds = "build/trk_top/final/trk_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trk_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trk_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "trk_part"
+lef = "build/trk_part/final/trk_part.lef"
+gds = "build/trk_part/final/trk_part.gds"
+lib = { slow = "build/trk_part/final/trk_part_slow.lib", typical = "build/trk_part/final/trk_part_typ.lib", fast = "build/trk_part/final/trk_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# ports that the locked budgets leave out: clocks, resets, test mode and scan in func
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 1.7]
+output_ns = [0.0, 1.7]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
