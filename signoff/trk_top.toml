@@ -45,3 +45,35 @@ input_ns = [0.0, 3.1]
 output_ns = [0.0, 3.1]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# clock-domain crossings of the APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_target.acknowledge", "u_apb_target.busy"]
+reason = "four-phase level handshake between pclk and clk, each level through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_write", "u_apb_bridge.access_addr", "u_apb_bridge.access_wdata"]
+to = ["u_apb_target.reg_write", "u_apb_target.reg_addr", "u_apb_target.reg_wdata"]
+reason = "held in pclk from the request's rise until the acknowledge is seen; taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_target.response_error", "u_apb_target.response_rdata"]
+to = ["u_apb_bridge.apb_pslverr", "u_apb_bridge.apb_prdata"]
+reason = "held in clk while the acknowledge is high; taken in pclk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_pclk_reset_sync.stage1", "u_pclk_reset_sync.stage2"]
+reason = "APB reset, asserted asynchronously and released through two pclk flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_apb_bridge.u_clk_reset_capture.stage1", "u_apb_bridge.u_clk_reset_capture.stage2", "u_clk_reset_sync.stage1", "u_clk_reset_sync.stage2"]
+reason = "clk reset, released through two clk flops, and its state captured into pclk through two pclk flops"
