@@ -41,7 +41,7 @@ RTL_FILES := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/
 export PDK_ROOT FLOW_HOME PLATFORM_DIR FLOW_DIR TECH_LEF SC_LEF STD_SLOW_LIB
 export TIE_HIGH_CELL TIE_LOW_CELL DONT_USE_CELLS MACRO_LEFS MACRO_SLOW_LIBS MACRO_WITHDRAWN
 
-.PHONY: all synth ci ci-flow ci-signoff mem-inventory FORCE
+.PHONY: all synth ci ci-flow ci-signoff signoff mem-inventory FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -79,15 +79,24 @@ mem-inventory: $(SYNTH_DIR)/trk_part/trk_part.v $(SYNTH_DIR)/trk_top/trk_top.v
 	tclsh scripts/mem_inventory.tcl $(SYNTH_DIR)/trk_part/trk_part.v $(SYNTH_DIR)/trk_top/trk_top.v
 
 include flow/trk_part.mk
-include $(wildcard flow/trk_top.mk)
+include flow/trk_top.mk
+include flow/trk_part_back.mk
+include flow/trk_top_back.mk
+include flow/checks.mk
 
 # what CI runs on every landing
 ci-flow: synth mem-inventory part-place part-equivalence part-inventory part-check
 
 ci-signoff:
-	signoff run signoff/trk_part.toml --only lock,design,bench
-	signoff run signoff/trk_top.toml --only lock,design,bench
+	signoff run signoff/trk_part.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_part
+	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_top
 
 ci: ci-signoff ci-flow part-early top-early
+
+# every level from its sources to GDS, the whole sign-off run of each, then the project's own checks
+signoff:
+	$(MAKE) part-signoff
+	$(MAKE) top-signoff
+	$(MAKE) checks
 
 FORCE:

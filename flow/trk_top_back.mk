@@ -1,0 +1,108 @@
+ifndef TOP_BACK_STAGES
+
+TOP_FINAL_DIR := $(TOP_DIR)/final
+TOP_SHIFT_SDC := constraints/trk_top.shift.sdc
+TOP_BACK_STAGES := 6_cts 7_route 8_final
+TOP_PART_VIEW_DIR := $(PART_DIR)/final
+TOP_BACK_SHARED := flow/common/stage.tcl flow/common/corners.tcl flow/trk_top/settings.tcl \
+  $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/trk_top.common.sdc $(TECH_DIR)/macros.mk \
+  $(TOP_PART_VIEW_DIR)/trk_part_slow.lib $(TOP_PART_VIEW_DIR)/trk_part_fast.lib
+TOP_SIGNOFF_OUT := $(BUILD)/signoff
+
+export STD_FAST_LIB STD_TYP_LIB MACRO_FAST_LIBS MACRO_TYP_LIBS
+
+.PHONY: top-cts top-route top-final top-gds top-handoff top-back-picture top-slack top-signoff \
+  clean-top-back
+
+# stage inputs by content
+$(TOP_DIR)/stamps/6_cts.sum: $(TOP_BACK_SHARED) flow/trk_top/cts.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/stamps/7_route.sum: $(TOP_BACK_SHARED) flow/trk_top/route.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/stamps/8_final.sum: $(TOP_BACK_SHARED) flow/trk_top/finish.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+# stages
+# The partitions are timed by their routed views, one per corner, which join
+# the memories' views for these stages alone.
+$(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): export SDC_FILE := $(abspath $(TOP_SDC))
+$(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): export SHIFT_SDC_FILE := $(abspath $(TOP_SHIFT_SDC))
+$(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): export REPORT_DIR := $(abspath $(TOP_DIR)/reports)
+$(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): private export MACRO_SLOW_LIBS := $(MACRO_SLOW_LIBS) \
+  $(abspath $(TOP_PART_VIEW_DIR)/trk_part_slow.lib)
+$(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): private export MACRO_FAST_LIBS := $(MACRO_FAST_LIBS) \
+  $(abspath $(TOP_PART_VIEW_DIR)/trk_part_fast.lib)
+
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place.odb $(TOP_DIR)/stamps/6_cts.sum
+	$(call layout_stage,flow/trk_top/cts.tcl,$(TOP_DIR)/6_cts,$<)
+	@cat $(TOP_DIR)/reports/6_cts_summary.txt
+
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(TOP_DIR)/stamps/7_route.sum
+	$(call layout_stage,flow/trk_top/route.tcl,$(TOP_DIR)/7_route,$<)
+	@cat $(TOP_DIR)/reports/7_route_summary.txt
+
+$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_route.odb $(TOP_DIR)/stamps/8_final.sum
+	$(call layout_stage,flow/trk_top/finish.tcl,$(TOP_DIR)/8_final,$<)
+	@cat $(TOP_DIR)/reports/8_final_summary.txt
+
+$(TOP_DIR)/6_cts.def: $(TOP_DIR)/6_cts.odb
+$(TOP_DIR)/7_route.def: $(TOP_DIR)/7_route.odb
+$(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef: $(TOP_DIR)/8_final.odb
+
+top-cts: $(TOP_DIR)/6_cts.odb
+top-route: $(TOP_DIR)/7_route.odb
+top-final: $(TOP_DIR)/8_final.odb
+
+# hand-off netlist and DEF, as written before extraction
+# The copies follow the database, since make keeps the time stamp that it
+# read of a file that comes out of another rule's recipe.
+$(TOP_FINAL_DIR)/trk_top.def: $(TOP_DIR)/8_final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/8_final.def $@
+
+$(TOP_FINAL_DIR)/trk_top.v: $(TOP_DIR)/8_final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/8_final.v $@
+
+# GDS: the routed DEF with the partition's GDS and the kit's cell and memory layouts
+TOP_CELL_GDS := $(STD_DIR)/gds/sg13g2_stdcell.gds
+$(TOP_FINAL_DIR)/trk_top.gds: $(TOP_FINAL_DIR)/trk_top.def $(TOP_PART_VIEW_DIR)/trk_part.gds \
+  $(TOP_PART_VIEW_DIR)/trk_part.lef flow/common/gds_merge.py
+	@mkdir -p $(TOP_DIR)/logs
+	klayout -b -zz -r flow/common/gds_merge.py \
+	  -rd def_file=$< -rd gds_file=$@ -rd top_cell=trk_top \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(TOP_PART_VIEW_DIR)/trk_part.lef" \
+	  -rd cell_gds="$(TOP_CELL_GDS) $(MACRO_GDS) $(TOP_PART_VIEW_DIR)/trk_part.gds" \
+	  > $(TOP_DIR)/logs/gds_merge.log 2>&1 || (tail -20 $(TOP_DIR)/logs/gds_merge.log; false)
+	@tail -3 $(TOP_DIR)/logs/gds_merge.log
+
+top-gds: $(TOP_FINAL_DIR)/trk_top.gds
+
+# picture of the routed top
+$(TOP_DIR)/8_final.png: $(TOP_DIR)/8_final.odb flow/common/picture.tcl
+	@mkdir -p $(TOP_DIR)/logs
+	DEF_FILE=$(TOP_DIR)/8_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  MACRO_LEFS="$(MACRO_LEFS) $(abspath $(TOP_PART_VIEW_DIR)/trk_part.lef)" \
+	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(TOP_DIR)/logs/final_picture.log 2>&1
+
+top-back-picture: $(TOP_DIR)/8_final.png
+
+top-handoff: $(TOP_FINAL_DIR)/trk_top.def $(TOP_FINAL_DIR)/trk_top.v $(TOP_FINAL_DIR)/trk_top.gds \
+  $(TOP_DIR)/8_final.png
+
+# sign-off of the top: slack and limits between layouts, then the whole run
+top-slack: top-handoff
+	signoff run signoff/trk_top.toml --only slack,electrical -j $(TOOL_THREADS) \
+	  --out $(TOP_SIGNOFF_OUT)/top_slack
+
+top-signoff: top-handoff
+	signoff run signoff/trk_top.toml -j $(TOOL_THREADS)
+
+clean-top-back:
+	rm -rf $(TOP_BACK_STAGES:%=$(TOP_DIR)/%.*) $(TOP_BACK_STAGES:%=$(TOP_DIR)/stamps/%.sum) \
+	  $(TOP_FINAL_DIR)
+
+endif
