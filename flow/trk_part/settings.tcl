@@ -1,10 +1,9 @@
 # floorplan
-# The outline follows the routed standard-cell area of the partition. Until
-# the first full pass gives that figure, the first placement of the whole
-# RTL stands in (589,000 um2 of cells, with 9% more for the clock tree, hold
-# and timing repair). The width lets four partitions in a row and a logic
-# strip of at least 600 um below them make the top's 1.6:1 outline.
-set routed_cell_area 640000.0
+# The outline follows the routed standard-cell area of the first full pass
+# (610,010 um2 of cells, without fill), so that cells and memories fill 53% of
+# the core. The width lets four partitions in a row and a logic strip of at
+# least 600 um below them make the top's 1.6:1 outline.
+set routed_cell_area 610010.0
 set utilization 0.53
 set utilization_tolerance 1.5
 set core_width 980.0
