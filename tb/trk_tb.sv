@@ -56,6 +56,7 @@ module trk_tb;
   localparam int INTERVAL_BOUND = 32;
   localparam int ROUTER_CYCLES = 2;
   localparam int QUIET_CYCLES = 64;
+  localparam int STROBE_HOLD_CYCLES = 6;
 
   typedef struct packed {
     logic [63:0] word;
@@ -264,6 +265,8 @@ module trk_tb;
   int          strobe_requests;
   int          strobe_phase;
   int          strobe_hold;
+  int          strobe_after_reset;
+  int          strobe_rise_cycle;
 
   // clk reset agent
   int          rst_clk_request;
@@ -352,6 +355,8 @@ module trk_tb;
     strobe_requests = 0;
     strobe_phase = 0;
     strobe_hold = 0;
+    strobe_after_reset = 0;
+    strobe_rise_cycle = -1;
     rst_clk_request = 0;
     rst_clk_left = 0;
     rst_clk_low_cycles = 0;
@@ -538,6 +543,10 @@ module trk_tb;
         rst_n = 1'b1;
         rst_clk_release_cycle = cycle;
         ar_accepted_at_release = ar_accepted;
+        if (strobe_after_reset != 0) begin
+          strobe_rise_cycle = cycle + strobe_after_reset;
+          strobe_after_reset = 0;
+        end
       end
     end else if (rst_clk_request > 0) begin
       rst_n = 1'b0;
@@ -706,6 +715,11 @@ module trk_tb;
   endtask
 
   task automatic step_strobe();
+    // strobe placed after a reset
+    if (strobe_rise_cycle >= 0 && cycle == strobe_rise_cycle) begin
+      strobe_hold = STROBE_HOLD_CYCLES;
+      strobe_rise_cycle = -1;
+    end
     if (strobe_hold > 0) begin
       strobe_hold = strobe_hold - 1;
       meas_strobe = 1'b1;
@@ -1021,7 +1035,8 @@ module trk_tb;
   endtask
 
   task automatic wait_strobe();
-    while (strobe_requests != 0 || strobe_phase != 0 || strobe_hold != 0) begin
+    while (strobe_requests != 0 || strobe_phase != 0 || strobe_hold != 0 || strobe_after_reset != 0
+           || strobe_rise_cycle >= 0) begin
       @(posedge clk);
     end
   endtask
@@ -1246,6 +1261,8 @@ module trk_tb;
     logic together;
     logic first_access;
     logic strobe_high;
+    logic strobe_second;
+    logic strobe_third;
     logic [63:0] first_word;
     corr_item_t item;
     int offset;
@@ -1257,6 +1274,8 @@ module trk_tb;
     together = header[50];
     first_access = header[51];
     strobe_high = header[52];
+    strobe_second = header[54];
+    strobe_third = header[55];
     first_word = first_access ? fetch() : 64'd0;
     pattern = 32'h0007_0000 | 32'(random_below(random_state, 512));
     clk_length = header[47:32] != 16'd0 ? int'(header[47:32]) : reset_clk_cycles;
@@ -1301,6 +1320,16 @@ module trk_tb;
     if (strobe_high) begin
       strobe_hold = clk_length + 4;
     end
+
+    // The strobe stays low through rst_n and rises in the second or the third cycle after it. Only
+    // the third gives an edge, because the running clk domain first samples it at the third clk edge.
+    if (strobe_second) begin
+      strobe_after_reset = 2;
+    end
+    if (strobe_third) begin
+      strobe_after_reset = 3;
+    end
+
     if (header[53]) begin
       // The clk-domain flag reaches pclk within two pclk edges, and accesses are then refused at once.
       wait_pclk_cycles(3);

@@ -33,8 +33,9 @@ op[63:56] flags[55:48] a[47:32] b[31:0], followed by the words that it needs.
   0B BURST      flags 0 start, 1 end of an ascending burst, 2 end of a partition-major burst
   0C RESET      flags bit 0 rst_n, 1 presetn, 2 together, 3 accesses in the first cycle after the
                 reset (the correlation word follows), 4 strobe high across the end of rst_n, 5 an
-                APB access during a long rst_n, a = rst_n length (0 for the minimum), b = range of
-                a random delay before the reset
+                APB access during a long rst_n, 6 and 7 strobe low through rst_n and rising in the
+                second or the third cycle after it, a = rst_n length (0 for the minimum), b = range
+                of a random delay before the reset
   0D APB_JOIN   wait for background APB accesses
   0E SWEEP      flags = kind of a reset in each cycle of an APB transfer (0 rst_n under a register
                 write, 1 rst_n under a channel read, 2 to 5 presetn under a register write, a
@@ -785,9 +786,11 @@ def reinitialize(bench, channels, profiles):
 
 
 def clk_reset(bench, first_access=True, strobe=False, length=0, during=False, delay=0, apb=False,
-              together=True, drop_word=None):
+              together=True, drop_word=None, strobe_rise=0):
+    """rst_n, with strobe_rise the cycle after it (2 or 3) in which a strobe low through it rises."""
     flags = 1 | (2 if apb else 0) | (4 if together else 0) | (8 if first_access else 0)
     flags |= (16 if strobe else 0) | (32 if during else 0)
+    flags |= {0: 0, 2: 64, 3: 128}[strobe_rise]
     bench.emit(header(RESET, flags, length, delay))
     if first_access:
         bench.emit(drop_word)
@@ -796,6 +799,11 @@ def clk_reset(bench, first_access=True, strobe=False, length=0, during=False, de
     bench.forget_registers()
     if first_access:
         bench.drops = 1
+
+    # the running clk domain samples the strobe first at the third clk edge after rst_n rises
+    if strobe_rise == 3:
+        bench.array.strobe()
+        bench.readable ^= 1
 
 
 def sweep(bench, kind, payload=()):
@@ -838,6 +846,12 @@ def make_reset_clk(bench):
 
     # an access during a long reset is refused at once
     clk_reset(bench, first_access=False, length=40, during=True)
+    bench.check_status()
+
+    # a strobe counts only once the running clk domain has sampled it low
+    clk_reset(bench, first_access=False, strobe_rise=2)
+    bench.check_status()
+    clk_reset(bench, first_access=False, strobe_rise=3)
     bench.check_status()
 
     # rst_n in each cycle of a register write and of a channel read
