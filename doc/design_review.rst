@@ -1,0 +1,226 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. They
+worked concrete cases through it and recomputed its budgets. Rows R1 to R11 are that review's findings,
+S1 to S3 come from a second reading of the fixed plan, N1 to N6 cover the items that the review did not
+reach, and P1 to P10 were found during the design. Each failing case is stated as it was found, against
+the plan of that time.
+
+The review recomputed these budgets and found them to hold: the SRAM read path (6.82 ns with derate,
+about 0.8 ns left with an early SRAM clock), the 24x24 multiplier stage (about 4.6 ns), the ascending
+burst (4,150 to 4,200 cycles), the latency table (76 to 87 cycles), the merge and observation write
+rates, and the top outline (3,620 x 2,262 um at 1.60:1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ref
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With LANES = 3 and three contexts, a channel holds its context for about 85 cycles, and three
+       contexts cover only 66 cycles at a 22-cycle interval, so the interval becomes about 28 cycles.
+     - serious
+     - Updates in flight are the occupancy over the interval, rounded up. The schedule gives an
+       occupancy of 59 cycles, so 2 for LANES = 2 and 3 for LANES = 3, which trk_pkg derives as
+       CONTEXTS. The interval goal is 22 cycles if three lanes are built.
+     - schedule check (model/schedule.py) for both values, bench run workload
+       (update_interval_cycles)
+   * - R2
+     - cmd_ready low for 64 cycles in a burst: each partition finishes two updates, and eight commands
+       meet five registers, so three are lost. Four partitions finishing together also offer eight
+       observation beats in five cycles.
+     - serious
+     - Command queue of CONTEXTS + 2 and observation queue of 2 CONTEXTS + 2 per partition, credits
+       taken at issue, back-pressure reaching corr_ready and never stopping an update.
+     - bench run backpressure
+   * - R3
+     - rst_n alone during an APB write stalls the bus, then performs the write into a reset register
+       file. With a toggle handshake the last write is replayed. presetn during a channel access that
+       waits for a memory slot leaves a stale acknowledge.
+     - serious
+     - Four-phase level handshake, the clk reset state synchronized into pclk with PSLVERR and no effect
+       while set, no request after presetn until the clk side is idle, minimum reset lengths derived
+       from the handshake.
+     - bench runs reset_clk, reset_apb, reset_both
+   * - R4
+     - Channel enables kept in the SRAM are random after power-up, so a correlation runs on random state
+       and cmd_valid is unknown in a four-state simulation. An APB read-modify-write of word 7 can
+       overwrite an update's new amplitude.
+     - serious
+     - 128 enable flops per partition cleared by rst_n, correlations for disabled channels dropped and
+       counted, memory undefined after rst_n until initialized, channel writes refused unless the
+       channel is disabled and idle.
+     - four-state reset simulation, bench runs reset_clk and apb
+   * - R5
+     - A constant-jerk profile raised from q to 10q: an update that reads Q00 and Q01 new and Q11 old
+       sees a block with a negative determinant, and P can lose positive definiteness.
+     - serious
+     - Writes go to a shadow, and a commit copies it in one cycle while no partition is inside its
+       profile reads.
+     - bench run profile_commit
+   * - R6
+     - The clock tree and repair add 15 to 20% to the synthesized area, so an outline sized from
+       synthesis for 53% ends at 57 to 59%.
+     - serious
+     - The outline is fixed after the first full pass from its routed cell area, core = (routed
+       standard-cell area + 300,205 um2) / 0.53, and checked on every routed partition within 1.5
+       points.
+     - floorplan check (scripts/check_floorplan.tcl) on each routed partition
+   * - R7
+     - All of one partition's channels first: the input stalls for about 3,970 cycles and the burst
+       takes about 16,000 cycles.
+     - minor
+     - No buffering, since about 120 entries per partition would be needed. The specification states
+       the order condition and the worst-case figure.
+     - bench run partition_major (partition_major_cycles)
+   * - R8
+     - In an ordinary burst a correlation for a full queue is held, so channel 20 reaches its partition
+       about 17 cycles after acceptance and the router's 2-cycle assertion fails.
+     - minor
+     - The assertion holds the 2 cycles only when the target queue has space, and the latency figure
+       uses uncontended correlations.
+     - bench run workload with the assertion active
+   * - R9
+     - The top's Metal5 supply straps are not needed. The top SRAMs' Metal4 stripes are 2.81 um wide at
+       fixed x positions, so TopMetal1 straps over them reach them by stacked vias.
+     - minor
+     - The top grid uses TopMetal1 and TopMetal2 only.
+     - sign-off grid and drop checks of trk_top, floorplan check (routing layers)
+   * - R10
+     - With the profile index in word 7 read last, the last profile term arrives at cycle 20 against
+       the budget's 15, which costs 6 cycles of latency and occupancy.
+     - minor
+     - The sequencer reads word 7 first, then word 0, then words 1 to 6.
+     - schedule check (model/schedule.py), bench run workload (latency_cycles)
+   * - R11
+     - The locked ceilings of 34,000 and 24,000 cells with a ratio of 1.5 would let 51,000 and 36,000
+       pass.
+     - none
+     - Not changed. The sizes are estimates and synthesis settings move a count by half, so the lock
+       is a ceiling. Counts are reported against 17,000 and 12,000, and function is neither padded nor
+       cut.
+     - synthesis cell count reports
+   * - S1
+     - The clk reset flag is asserted asynchronously into pclk logic that uses it as data, so the
+       bridge state, apb_pready and apb_pslverr can split or go metastable.
+     - serious
+     - Asynchronous capture kept, then two more pclk flops before any logic reads the flag. The delay
+       counts in the minimum rst_n length of 60 ns.
+     - bench runs reset_clk, reset_both
+   * - S2
+     - A correlation queued for a channel that software is reinitializing runs after the new words are
+       written, or between them, and corrupts the channel.
+     - serious
+     - The enable is checked at issue, and writes to a channel's state, bulk initialization included,
+       are refused while a correlation for that channel is queued or in flight.
+     - bench runs apb, same_channel
+   * - S3
+     - After presetn, a low acknowledge does not show that the old access has finished, so a new
+       request can be answered by the old access's acknowledge.
+     - serious
+     - A clk-side busy level is synchronized into pclk, and after presetn no request is raised until it
+       reads low. The minimum presetn length of 40 ns then covers only synchronizer delays.
+     - bench run reset_apb
+   * - N1
+     - AXI4 narrow sizes, FIXED and WRAP bursts, unaligned addresses and repeated strobes had no
+       defined response.
+     - minor
+     - SLVERR rules per beat, one burst at a time, and strobe merging are specified.
+     - bench run axi
+   * - N2
+     - Overflow of a 40-bit accumulator was not defined.
+     - minor
+     - Scalings, saturation and the non-positive variance case are defined in *Filter numerics*.
+     - fixed against floating point comparison (model/study.py), bench run workload
+   * - N3
+     - Scan paths from the west edge to u_part3 are about 3.5 mm long.
+     - minor
+     - Scan ports have 8 ns of the 40 ns shift period, and the paths are buffered and timed in mode
+       shift at both corners.
+     - sign-off timing in mode shift, scan shift simulation
+   * - N4
+     - Boundary hold at the fast corner depends on the partitions' clock insertion delay.
+     - minor
+     - The top's tree is balanced against the insertion delay in the partitions' timing views, and
+       timing is also checked flat across the hierarchy.
+     - sign-off hold at the fast corner, flat timing script
+   * - N5
+     - Wide TopMetal2 straps and rings can break TM2.bR.
+     - minor
+     - Straps wider than 5 um keep 5 um to a neighbour that runs beside them for more than 50 um.
+     - TM2.bR script on trk_top
+   * - N6
+     - The bench on the routed netlists could take too long.
+     - minor
+     - At most twelve runs of under 40 s of simulation time in all, each with a watchdog.
+     - sign-off bench check on the netlists
+   * - P1
+     - The measurement noise variance R had no home in the plan, so the innovation variance could not
+       be formed.
+     - minor
+     - R is term 6 of each profile, and term 7 is reserved and reads 0.
+     - bench runs apb, workload
+   * - P2
+     - A whole shadow set of eight profiles costs 1,344 flops for no gain in atomicity.
+     - minor
+     - One shadow profile and a commit that names its target profile, with the same atomicity.
+     - bench run profile_commit
+   * - P3
+     - The partition's observation port had no address, so the writer could not place a beat in the
+       table.
+     - minor
+     - obs_addr carries {channel, beat}.
+     - bench run workload (table read over AXI4)
+   * - P4
+     - A write flag on the channel port cannot express enable, disable, bulk initialization and status.
+     - minor
+     - The channel port uses an operation code, cfg_op, with cfg_error for refusals.
+     - bench run apb
+   * - P5
+     - The top's commit hold-off cannot see the partition's profile reads from prof_addr alone.
+     - minor
+     - prof_valid marks each profile read.
+     - bench run profile_commit
+   * - P6
+     - Bulk initialization is sent to four partitions that decide on their own state, so one can refuse
+       while the others initialize.
+     - minor
+     - None in hardware. An all-or-nothing rule would need a two-phase check across the partitions
+       while correlations arrive. The outcome is specified, and software starts a bulk initialization
+       only while no correlations arrive.
+     - bench run apb (refused bulk initialization)
+   * - P7
+     - STATUS bit 2 is set only while the APB access that started the bulk initialization is held, so a
+       single master never reads it as 1.
+     - minor
+     - None. The bit keeps the register map fixed, and the limit is stated in *Integration notes*.
+     - bench run apb
+   * - P8
+     - The schedule reads profile term 6 at offset 5 and terms 1 to 5 at offsets 6 to 10. The top holds
+       a commit off only from the term 0 read to the term 6 read, so a commit at offset 6 gives an update
+       old q00 and R with new q01 to q22, the torn profile of R5.
+     - serious
+     - The schedule orders the profile reads of an update with term 0 first and term 6 last, as the
+       partition's profile port requires.
+     - schedule check (model/schedule.py), bench run profile_commit
+   * - P9
+     - CONTEXTS was first fixed at 3 from the plan's occupancy of about 85 cycles. The schedule's
+       occupancy is 59 cycles, so one context's queue space and in-flight tracking were spare, 212
+       flops per partition.
+     - minor
+     - CONTEXTS = ceil(59 / interval), 2 for LANES = 2 and 3 for LANES = 3. The command queue holds 4
+       entries and the observation queue 6 beats.
+     - schedule check (model/schedule.py), bench run backpressure
+   * - P10
+     - The first synthesis of the whole RTL gives 28,732 cells and 4,787 flops per partition against the
+       estimate of 17,000 cells, so the 860 x 1,540 um outline would run at about 70% utilization.
+     - minor
+     - The count stays within the 34,000-cell ceiling, and function is not cut. The outline follows the
+       first full pass's routed area, 980.16 x 1,753.92 um, and the top's outline follows the partition's
+       abstract.
+     - synthesis cell count reports, floorplan check (scripts/check_floorplan.tcl)

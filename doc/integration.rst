@@ -1,0 +1,169 @@
+Integration notes
+=================
+
+trk_top is delivered as one hardened block in IHP SG13G2 that contains four placed instances of the
+hardened partition trk_part. Chip integration sees trk_top only. The partition's views are delivered as
+well, because the top's timing and layout views refer to them. Ports, registers and their behaviour are
+given in *Interface specification*, and the design in *Carrier tracking array specification*.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - view
+     - trk_part
+     - trk_top
+   * - GDS
+     - layout with its two SRAMs
+     - layout with the four partitions and its four SRAMs merged in
+   * - LEF
+     - abstract for the top's flow
+     - abstract for the chip
+   * - Liberty
+     - slow and fast corners, from the routed partition
+     - slow and fast corners, from the routed top
+   * - netlist
+     - routed Verilog, scan stitched
+     - routed Verilog with trk_part instances
+   * - SPEF
+     - slow and fast corners
+     - slow and fast corners, the top's own nets
+   * - SDC
+     - func and shift modes
+     - func and shift modes
+
+The SRAMs' own views (LEF, GDS, Liberty and Verilog model of RM_IHPSG13_1P_512x64_c2_bm_bist) come from
+the PDK and are not delivered. The Liberty views are written from constraints without port driving
+cells, because the surrounding logic drives the ports. For flat timing, the top's SPEF is read together
+with the partition's SPEF at each instance path, u_part0 to u_part3.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - pin
+     - source
+     - requirement
+   * - clk
+     - chip clock tree
+     - 115 MHz in functional mode, 25 MHz in scan shift
+   * - pclk
+     - APB clock
+     - 50 MHz, asynchronous to clk, 25 MHz in scan shift
+   * - rst_n
+     - chip reset controller
+     - active low, asynchronous assertion, at least the minimum length of the specification
+   * - presetn
+     - APB reset
+     - active low, asynchronous assertion, at least the minimum length of the specification
+
+Either reset can be asserted alone. Deassertion may be asynchronous, since both are synchronized inside
+trk_top. The correlator bank's interface and the fabric's AXI4 master must be reset together with
+rst_n, because a reset abandons a command in flight and an AXI4 burst in progress. The insertion delay
+of clk inside trk_top is given by its Liberty view.
+
+Pins
+----
+
+With the partition outline fixed from the first full pass, trk_top is 4,138.56 x 2,586.60 um, and the
+outline follows the partition's when that changes. Every correlation, command and AXI4 pin is on the
+south edge, in the order of the correlator bank's and the fabric's own pin lists, with clk and rst_n
+between the correlator group and the AXI4 group. The order is kept in the project's pin order file for trk_top. The APB pins, meas_strobe, pclk, presetn and
+the scan pins are on the west edge. The correlator bank abuts the south edge, so its ports have 3.1 ns of
+the clk period outside trk_top, and the AXI4 and strobe ports 4.2 ns.
+
+Power
+-----
+
+trk_top has one supply, VDD, and one ground, VSS, at 1.2 V nominal and 1.08 V at the slow corner. The
+SRAMs' array supply is joined to VDD inside. The supply pins are the top's horizontal TopMetal2 straps,
+4.8 um wide at a 60 um pitch, which run across the whole block and end at its east and west edges,
+where the chip's grid joins them. The static drop from these pins to every cell is held within 3% of
+the supply per rail, 1.5% in the top's grid and 1.5% in each partition's. The chip's own drop to the
+pins comes on top of that. The block's average current at 115 MHz is estimated at 51 mA.
+
+Scan and modes
+--------------
+
+In functional mode scan_en and test_mode must be held at 0. In scan shift both are 1, clk and pclk run
+at 25 MHz, and the reset synchronizers are bypassed, so rst_n and presetn reset the flops directly.
+Each chain belongs to one clock domain and one level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - scan_in and scan_out
+     - clock
+     - flops
+   * - 6p + k (p = 0 to 3, k = 0 to 5)
+     - clk
+     - chain k of u_part<p>, about 1,000 flops at most
+   * - 24 to 30
+     - clk
+     - the top's own clk-domain flops, about 1,000 at most each
+   * - 31
+     - pclk
+     - the top's pclk-domain flops
+
+The SRAMs have no scan, and their BIST ports are tied off. The chain order of each level is written by
+the flow next to its netlist and is used by the scan shift simulation.
+
+Correlation order
+-----------------
+
+The burst bound of 4,300 cycles holds only when the correlations of an epoch arrive in ascending channel
+order, or in any order in which each group of four consecutive correlations has one for each of the four
+partitions (channel[1:0] = 0, 1, 2 and 3). Any other order is served correctly but can take about
+15,850 cycles, when one partition's channels all come first. The correlator bank must keep cmd_ready
+high for the bound to hold, because back-pressure on commands stops new updates.
+
+Start-up
+--------
+
+After power-up the state memories hold undefined data and every channel is disabled. Software brings
+the array up in this order:
+
+1. Release presetn and rst_n.
+2. For each profile in use, write the seven terms to SHADOW_0 to SHADOW_6 and write the profile index to
+   PROF_COMMIT.
+3. Write the common word 7 (amplitude estimate and noise-profile index) to CHAN_WDATA_HI and
+   CHAN_WDATA_LO, and write operation 4 to CHAN_CMD. The access completes after about 1,100 clk cycles,
+   and CHAN_RDATA_LO then reads 512.
+4. For each channel that needs another profile or start state, write its words with operation 1.
+5. Enable each channel with operation 2.
+6. Start the correlations.
+
+Bulk initialization is refused while any correlation is queued or in flight, so it runs before the
+correlator bank starts. A channel that is reinitialized later must first be disabled, and its words are
+written only after its last correlation has been updated. A write that comes earlier is refused with
+PSLVERR and can be repeated.
+
+Measurement strobe
+------------------
+
+The navigation processor raises meas_strobe once per measurement. The swap makes the epoch's
+observations readable when the strobe rises at least 64 clk cycles after the epoch's last command has
+been accepted. The processor then reads the table over AXI4 until the next strobe. A burst keeps the
+swap waiting, so a read master that stalls axi_rready for long also stalls the observation writer and,
+in the end, the correlation input.
+
+Known limits
+------------
+
+* The burst bound depends on the correlation order, as above.
+* A refused bulk initialization can have initialized the partitions that accepted it.
+* STATUS bit 2 is set only during a bulk initialization, which keeps the APB port busy, so a single APB
+  master reads it as 0.
+* The channel enables cannot be read back. A channel's state can be read at any time, but a read during
+  an update can return the word before or after that update.
+* The state memories and observation buffers are not cleared by a reset.
+* The AXI4 port does not check 4 KB boundaries. Beat addresses at or above 0x2000 return SLVERR.
+* Power and static drop are estimates from the slow Liberty until sign-off measures them on the routed
+  design with the workload's activity.
