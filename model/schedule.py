@@ -55,6 +55,11 @@ def build_edges(ops):
                              ["read0", "read1", "read2", "read3", "read4", "read5", "read6"]):
         edges[names.index(second)].append((names.index(first), 1))
     edges[names.index("obs1")].append((names.index("obs0"), 1))
+    # The top holds a profile commit off from an update's term 0 read to its term 6 read, so every
+    # other term must be read between the two.
+    for term in range(1, 6):
+        edges[names.index(f"profile{term}")].append((names.index("profile0"), 1))
+        edges[names.index("profile6")].append((names.index(f"profile{term}"), 1))
     return edges
 
 
@@ -127,7 +132,7 @@ def report(lanes, interval, offset, lane):
     adds = sum(1 for op in ops if op.unit == "add")
     reads = sum(1 for op in ops if isinstance(op, model.Read))
     writes = sum(1 for op in ops if isinstance(op, model.Write))
-    profile_reads = sum(1 for op in ops if op.unit == "prof")
+    profile_reads = sum(1 for op in ops if op.unit == "profile")
     busy = occupancy(offset)
     contexts = math.ceil(busy / interval)
     command = offset[[op.name for op in ops].index("cmd")]
