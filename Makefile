@@ -88,8 +88,8 @@ include flow/checks.mk
 ci-flow: synth mem-inventory part-place part-equivalence part-inventory part-check
 
 ci-signoff:
-	signoff run signoff/trk_part.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_part
-	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_top
+	signoff run signoff/trk_part.toml --only lock,design,bench,coverage,mutants -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_part
+	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_top
 
 ci: ci-signoff ci-flow part-early top-early
 

@@ -120,11 +120,11 @@ part-final-equivalence: $(PART_DIR)/equivalence_final/proved
 
 # sign-off of the partition: slack and limits between layouts, then the whole run
 part-slack: part-handoff
-	signoff run signoff/trk_part.toml --only slack,electrical -j $(TOOL_THREADS) \
+	signoff run signoff/trk_part.toml --only slack,electrical -j $(TOOL_THREADS) -D build=$(BUILD) \
 	  --out $(PART_SIGNOFF_OUT)/part_slack
 
 part-signoff: part-handoff
-	signoff run signoff/trk_part.toml -j $(TOOL_THREADS)
+	signoff run signoff/trk_part.toml -j $(TOOL_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/trk_part $(SIGNOFF_FLAGS)
 
 clean-part-back:
 	rm -rf $(PART_BACK_STAGES:%=$(PART_DIR)/%.*) $(PART_BACK_STAGES:%=$(PART_DIR)/stamps/%.sum) \

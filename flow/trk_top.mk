@@ -75,10 +75,10 @@ top-place: $(TOP_DIR)/5_place.odb
 
 # constraints and placement of each level before routing
 top-early: $(TOP_DIR)/5_place.def
-	signoff run signoff/trk_top.toml --early $<
+	signoff run signoff/trk_top.toml --early $< -D build=$(BUILD) --out $(BUILD)/signoff/trk_top.early
 
 part-early: $(PART_DIR)/5_place.def
-	signoff run signoff/trk_part.toml --early $<
+	signoff run signoff/trk_part.toml --early $< -D build=$(BUILD) --out $(BUILD)/signoff/trk_part.early
 
 clean-top:
 	rm -rf $(TOP_DIR)/stamps $(TOP_STAGES:%=$(TOP_DIR)/%.*) $(TOP_DIR)/partition

@@ -95,11 +95,11 @@ top-handoff: $(TOP_FINAL_DIR)/trk_top.def $(TOP_FINAL_DIR)/trk_top.v $(TOP_FINAL
 
 # sign-off of the top: slack and limits between layouts, then the whole run
 top-slack: top-handoff
-	signoff run signoff/trk_top.toml --only slack,electrical -j $(TOOL_THREADS) \
+	signoff run signoff/trk_top.toml --only slack,electrical -j $(TOOL_THREADS) -D build=$(BUILD) \
 	  --out $(TOP_SIGNOFF_OUT)/top_slack
 
 top-signoff: top-handoff
-	signoff run signoff/trk_top.toml -j $(TOOL_THREADS)
+	signoff run signoff/trk_top.toml -j $(TOOL_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/trk_top $(SIGNOFF_FLAGS)
 
 clean-top-back:
 	rm -rf $(TOP_BACK_STAGES:%=$(TOP_DIR)/%.*) $(TOP_BACK_STAGES:%=$(TOP_DIR)/stamps/%.sum) \

@@ -1,10 +1,13 @@
 include = "signoff/trk_part.limits.toml"
 design = "designs/trk_part.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/trk_part/trk_part.v"
-def = "build/trk_part/final/trk_part.def"
-gds = "build/trk_part/final/trk_part.gds"
+synth = "$build/synth/trk_part/trk_part.v"
+def = "$build/trk_part/final/trk_part.def"
+gds = "$build/trk_part/final/trk_part.gds"
 
 [[mode]]
 name = "func"

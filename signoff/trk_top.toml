@@ -1,10 +1,13 @@
 include = "signoff/trk_top.limits.toml"
 design = "designs/trk_top.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/trk_top/trk_top.v"
-def = "build/trk_top/final/trk_top.def"
-gds = "build/trk_top/final/trk_top.gds"
+synth = "$build/synth/trk_top/trk_top.v"
+def = "$build/trk_top/final/trk_top.def"
+gds = "$build/trk_top/final/trk_top.gds"
 
 [[mode]]
 name = "func"
@@ -19,9 +22,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "trk_part"
-lef = "build/trk_part/final/trk_part.lef"
-gds = "build/trk_part/final/trk_part.gds"
-lib = { slow = "build/trk_part/final/trk_part_slow.lib", typical = "build/trk_part/final/trk_part_typ.lib", fast = "build/trk_part/final/trk_part_fast.lib" }
+lef = "$build/trk_part/final/trk_part.lef"
+gds = "$build/trk_part/final/trk_part.gds"
+report = "$build/signoff/trk_part/report.json"
+lib = { slow = "$build/trk_part/final/trk_part_slow.lib", typical = "$build/trk_part/final/trk_part_typ.lib", fast = "$build/trk_part/final/trk_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -64,9 +64,9 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
 # scan shift hold
-# The functional constraints hold scan_en low, which leaves the chains' paths
-# untimed. They are repaired for hold in shift mode, then the functional
-# constraints return.
+# The functional constraints hold scan_en low. Hold is repaired once more in
+# shift mode, where scan_en switches and the ports have the shift budgets,
+# and then the functional constraints return.
 read_constraints $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

@@ -62,7 +62,11 @@ puts [format "global route: slow setup %.3f, fast hold %.3f" \
   [corner_worst_slack slow max] [corner_worst_slack fast min]]
 
 # repair on the global routes
-set setup_margin 0.05
+# The partitions' Liberty views see only the load on an output, not the long
+# wire behind it, and flat timing found the partition-to-top paths about
+# 0.45 ns slower than the views do. Setup repair therefore keeps 0.6 ns in
+# hand, which touches only those paths and a few others.
+set setup_margin 0.6
 set hold_margin 0.05
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
