@@ -27,7 +27,7 @@ endef
 # $(call layout_stage,SCRIPT,OUTPUT_BASE,INPUT_DATABASE)
 define layout_stage
 	@mkdir -p $(dir $2)logs
-	STAGE_INPUT=$3 STAGE_OUTPUT=$2 \
+	STAGE_INPUT=$3 STAGE_OUTPUT=$2 LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl \
 	$(LAYOUT) -threads $(TOOL_THREADS) -no_init -no_splash -exit \
 	  -log $(dir $2)logs/$(notdir $2).log $1 > /dev/null \
 	  || (tail -20 $(dir $2)logs/$(notdir $2).log; false)
