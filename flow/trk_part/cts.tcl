@@ -15,11 +15,14 @@ set area_before [rsz::design_area]
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster of sinks
-# is larger. The skew bound stops the builder from skewing registers for slack,
+# is larger. A skew bound, where the tool takes one, stops the builder from skewing registers for slack,
 # since the port registers must stay near the mean arrival.
 set cluster_size 8
-set max_skew 0.15
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+clock_tree_synthesis -sink_clustering_size $cluster_size {*}$clock_tree_options
 
 # early memory clock
 # The state memory's read (6.5 ns to its outputs at the slow corner) is the

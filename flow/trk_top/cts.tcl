@@ -17,11 +17,14 @@ set area_before [rsz::design_area]
 # The partitions' clock pins are sinks whose insertion delay comes from their
 # timing views (about 1.6 ns at the slow corner), so the tree delays the top's
 # own registers to meet the partitions' registers. Leaf clusters keep to the
-# kit's fanout limit of 8, and the skew bound keeps the port registers near
+# kit's fanout limit of 8, and a skew bound, where the tool takes one, keeps the port registers near
 # the mean arrival.
 set cluster_size 8
-set max_skew 0.15
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+clock_tree_synthesis -sink_clustering_size $cluster_size {*}$clock_tree_options
 
 # port buffers
 # Setup repair removes buffers that it finds of no use, port buffers included,
