@@ -18,6 +18,8 @@ module trk_tb;
   localparam logic [7:0] OP_RESET = 8'h0C;
   localparam logic [7:0] OP_APB_JOIN = 8'h0D;
   localparam logic [7:0] OP_SWEEP = 8'h0E;
+  localparam logic [7:0] OP_COMMIT_SWEEP = 8'h0F;
+  localparam logic [7:0] OP_COMMIT_TRIAL = 8'h10;
 
   // expectation modes of a correlation
   localparam logic [2:0] EXPECT_DROP = 3'd0;
@@ -38,6 +40,7 @@ module trk_tb;
   localparam logic [11:0] REG_CHAN_CMD = 12'h02C;
   localparam logic [11:0] REG_CHAN_RDATA_LO = 12'h030;
   localparam logic [11:0] REG_CHAN_RDATA_HI = 12'h034;
+  localparam logic [11:0] REG_PROF_COMMIT = 12'h040;
   localparam logic [31:0] ID_VALUE = 32'h54524B01;
 
   // minimum presetn length of the specification, two pclk periods
@@ -58,12 +61,18 @@ module trk_tb;
   localparam int QUIET_CYCLES = 64;
   localparam int STROBE_HOLD_CYCLES = 6;
 
+  // commit sweep placement
+  localparam int SWEEP_CANDIDATES = 10;
+  localparam int SWEEP_SEARCH_LIMIT = 40;
+  localparam int SWEEP_EDGE_GUARD_PS = 50;
+
   typedef struct packed {
     logic [63:0] word;
     logic [2:0]  mode;
     logic [2:0]  group;
     logic [63:0] first;
     logic [63:0] second;
+    logic [31:0] not_before;
   } corr_item_t;
 
   typedef struct packed {
@@ -101,6 +110,7 @@ module trk_tb;
     logic        check_data;
     logic [31:0] mask;
     logic [31:0] expect_data;
+    logic [31:0] start_pclk;
   } apb_request_t;
 
   logic  clocks_on = 1'b0;
@@ -204,6 +214,10 @@ module trk_tb;
   int          commands_flushed;
   int          beats_seen;
   int          apb_accesses;
+  longint      clk_rise_ps;
+  longint      clk_period_ps;
+  longint      pclk_rise_ps;
+  longint      pclk_period_ps;
   logic [31:0] random_state;
   logic [31:0] cmd_random_state;
   logic [31:0] corr_random_state;
@@ -285,6 +299,7 @@ module trk_tb;
   int           apb_started;
   int           apb_start_cycle;
   int           apb_start_pclk;
+  longint       apb_start_ps;
   int           apb_done_cycle;
   int           apb_done_pclk;
   logic [31:0]  apb_result_rdata;
@@ -292,6 +307,20 @@ module trk_tb;
   int           apb_reset_request;
   int           apb_reset_left;
   int           apb_reset_low_cycles;
+
+  // commit sweep
+  int           commit_profile;
+  int           commit_trials;
+  int           commit_index;
+  int           commit_first;
+  int           commit_step;
+  int           commit_old_side;
+  int           commit_new_side;
+  int           commit_old_count;
+  int           commit_new_count;
+  longint       commit_first_ps;
+  longint       commit_last_ps;
+  longint       commit_switch_ps;
 
   function automatic logic [31:0] next_random(inout logic [31:0] state);
     logic [31:0] value;
@@ -319,6 +348,10 @@ module trk_tb;
     commands_flushed = 0;
     beats_seen = 0;
     apb_accesses = 0;
+    clk_rise_ps = 0;
+    clk_period_ps = 0;
+    pclk_rise_ps = 0;
+    pclk_period_ps = 0;
     corr_taken = 1'b0;
     corr_gap_policy = 0;
     corr_gap_cycles = 0;
@@ -369,6 +402,7 @@ module trk_tb;
     apb_started = 0;
     apb_start_cycle = 0;
     apb_start_pclk = 0;
+    apb_start_ps = 0;
     apb_done_cycle = 0;
     apb_done_pclk = 0;
     apb_result_rdata = 32'd0;
@@ -376,6 +410,18 @@ module trk_tb;
     apb_reset_request = 0;
     apb_reset_left = 0;
     apb_reset_low_cycles = 0;
+    commit_profile = 0;
+    commit_trials = 0;
+    commit_index = 0;
+    commit_first = 0;
+    commit_step = 0;
+    commit_old_side = 0;
+    commit_new_side = 0;
+    commit_old_count = 0;
+    commit_new_count = 0;
+    commit_first_ps = 0;
+    commit_last_ps = 0;
+    commit_switch_ps = 0;
     for (int c = 0; c < 512; c++) begin
       channel_variant[c] = 1'b0;
     end
@@ -477,10 +523,19 @@ module trk_tb;
     end
   endtask
 
+  // $realtime goes through a real variable, since Verilator drops its fraction inside an expression
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   task automatic count_cycles();
     forever begin
       @(posedge clk);
       cycle = cycle + 1;
+      clk_period_ps = now_ps() - clk_rise_ps;
+      clk_rise_ps = now_ps();
       if (cycle > CYCLE_LIMIT) begin
         report_error("watchdog: cycle limit reached");
         finish_run();
@@ -492,6 +547,8 @@ module trk_tb;
     forever begin
       @(posedge pclk);
       pclk_cycle = pclk_cycle + 1;
+      pclk_period_ps = now_ps() - pclk_rise_ps;
+      pclk_rise_ps = now_ps();
     end
   endtask
 
@@ -578,7 +635,7 @@ module trk_tb;
       corr_taken = 1'b0;
     end
 
-    if (!corr_valid && corr_queue.size() != 0) begin
+    if (!corr_valid && corr_queue.size() != 0 && cycle >= int'(corr_queue[0].not_before)) begin
       case (corr_gap_policy)
         1: idle = random_below(corr_random_state, 4) == 0;
         2: idle = (outstanding != 0) || (cycle - corr_last_accept < corr_gap_cycles);
@@ -903,7 +960,7 @@ module trk_tb;
       end
     endcase
 
-    if (apb_state == 0 && presetn && apb_queue.size() != 0) begin
+    if (apb_state == 0 && presetn && apb_queue.size() != 0 && int'(apb_queue[0].start_pclk) <= pclk_cycle) begin
       apb_current = apb_queue.pop_front();
       apb_psel = 1'b1;
       apb_penable = 1'b0;
@@ -914,6 +971,7 @@ module trk_tb;
       apb_started = apb_started + 1;
       apb_start_cycle = cycle;
       apb_start_pclk = pclk_cycle;
+      apb_start_ps = now_ps();
       apb_accesses = apb_accesses + 1;
     end
   endtask
@@ -950,7 +1008,7 @@ module trk_tb;
 
   task automatic apb_post(input logic write, input logic [11:0] address, input logic [31:0] data,
                           input logic [1:0] expect_resp, input logic check_data, input logic [31:0] mask,
-                          input logic [31:0] expect_data);
+                          input logic [31:0] expect_data, input int start_pclk = 0);
     apb_request_t request;
     request.write = write;
     request.address = address;
@@ -959,6 +1017,7 @@ module trk_tb;
     request.check_data = check_data;
     request.mask = mask;
     request.expect_data = expect_data;
+    request.start_pclk = 32'(start_pclk);
     apb_queue.push_back(request);
     apb_issued = apb_issued + 1;
   endtask
@@ -1124,7 +1183,7 @@ module trk_tb;
   endtask
 
   // script operations
-  task automatic op_corr(input logic [63:0] header);
+  function automatic corr_item_t read_corr(input logic [63:0] header);
     corr_item_t item;
     item.mode = header[50:48];
     item.group = header[54:52];
@@ -1137,7 +1196,12 @@ module trk_tb;
     if (item.mode == EXPECT_EITHER || item.mode == EXPECT_VARIANT) begin
       item.second = fetch();
     end
-    corr_queue.push_back(item);
+    item.not_before = 32'd0;
+    return item;
+  endfunction
+
+  task automatic op_corr(input logic [63:0] header);
+    corr_queue.push_back(read_corr(header));
   endtask
 
   task automatic op_apb(input logic [63:0] header);
@@ -1314,6 +1378,7 @@ module trk_tb;
       item.group = 3'd0;
       item.first = 64'd0;
       item.second = 64'd0;
+      item.not_before = 32'd0;
       corr_queue.push_back(item);
       push_axi(4'hA, 16'h0000, 8'd1, 3'd3, 2'd1, 2'd0, 1'b0);
     end
@@ -1510,6 +1575,174 @@ module trk_tb;
     endcase
   endtask
 
+  // profile commits stepped across the profile reads of isolated updates
+  task automatic op_commit_sweep(input logic [63:0] header);
+    logic [63:0] geometry;
+    geometry = fetch();
+    commit_profile = int'(header[50:48]);
+    commit_trials = int'(header[47:32]);
+    commit_first = int'($signed(header[31:0]));
+    commit_step = int'(geometry[47:32]);
+    commit_old_side = int'(geometry[31:16]);
+    commit_new_side = int'(geometry[15:0]);
+    commit_index = 0;
+    commit_old_count = 0;
+    commit_new_count = 0;
+    commit_first_ps = 0;
+    commit_last_ps = 0;
+    commit_switch_ps = 0;
+
+    // earlier commits of this profile are complete, so the order of old and new starts afresh
+    for (int p = 0; p < 4; p++) begin
+      group_new[p][commit_profile] = 1'b0;
+    end
+  endtask
+
+  task automatic op_commit_trial();
+    logic [63:0] corr_header;
+    corr_item_t item;
+    int channel;
+    int base_cycle;
+    int base_pclk;
+    int examined;
+    int accept_cycle;
+    int best_pclk;
+    int best_cycle;
+    logic clear;
+    longint period_ps;
+    longint wanted_ps;
+    longint earliest_ps;
+    longint start_ps;
+    longint accept_ps;
+    longint error_ps;
+    longint best_start_ps;
+    longint best_error_ps;
+    longint best_accept_ps;
+    longint edge_ps;
+    longint phase_ps;
+    longint offset_ps;
+
+    corr_header = fetch();
+    if (corr_header[63:56] != OP_CORR) begin
+      report_error($sformatf("commit trial without its correlation: %h", corr_header));
+      finish_run();
+    end
+    item = read_corr(corr_header);
+    channel = int'(item.word[63:55]);
+    if (commit_index >= commit_trials) begin
+      report_error("commit trial outside a commit sweep");
+    end
+    wait_traffic();
+    apb_join();
+
+    // offset of the acceptance edge from the start of the commit's setup phase
+    @(negedge clk);
+    period_ps = clk_period_ps;
+    wanted_ps = longint'(commit_first) * period_ps + longint'(commit_index) * period_ps * commit_step / 100;
+    base_cycle = cycle;
+    base_pclk = pclk_cycle;
+    earliest_ps = clk_rise_ps + 2 * period_ps - wanted_ps;
+    if (earliest_ps < now_ps() + pclk_period_ps) begin
+      earliest_ps = now_ps() + pclk_period_ps;
+    end
+
+    // Of the next pclk falling edges, the one whose offset comes nearest the wanted one starts the
+    // access. A start whose next pclk edges come within 50 ps of a clk edge is passed over, because
+    // the simulator's order of two coincident edges would then decide the crossing.
+    best_pclk = -1;
+    best_cycle = 0;
+    best_start_ps = 0;
+    best_accept_ps = 0;
+    best_error_ps = period_ps;
+    examined = 0;
+    for (int m = base_pclk + 1; m <= base_pclk + SWEEP_SEARCH_LIMIT && examined < SWEEP_CANDIDATES; m++) begin
+      start_ps = pclk_rise_ps + longint'(m - base_pclk) * pclk_period_ps + pclk_period_ps / 2;
+      if (start_ps < earliest_ps) begin
+        continue;
+      end
+      clear = 1'b1;
+      for (int half = 0; half < 8; half++) begin
+        edge_ps = start_ps + longint'(half) * pclk_period_ps / 2;
+        phase_ps = (edge_ps - clk_rise_ps) % period_ps;
+        if (phase_ps < SWEEP_EDGE_GUARD_PS || period_ps - phase_ps < SWEEP_EDGE_GUARD_PS) begin
+          clear = 1'b0;
+        end
+      end
+      if (!clear) begin
+        continue;
+      end
+      examined = examined + 1;
+      accept_cycle = base_cycle + int'((start_ps + wanted_ps - clk_rise_ps + period_ps / 2) / period_ps);
+      accept_ps = clk_rise_ps + longint'(accept_cycle - base_cycle) * period_ps;
+      error_ps = accept_ps - start_ps - wanted_ps;
+      if (error_ps < 0) begin
+        error_ps = -error_ps;
+      end
+      if (error_ps < best_error_ps) begin
+        best_error_ps = error_ps;
+        best_pclk = m;
+        best_cycle = accept_cycle;
+        best_start_ps = start_ps;
+        best_accept_ps = accept_ps;
+      end
+    end
+    if (trace) begin
+      $display("commit trial %0d: wanted %0d ps, start %0d ps (pclk %0d), accept cycle %0d, error %0d ps, clk %0d ps, pclk %0d ps",
+               commit_index, wanted_ps, best_start_ps, best_pclk, best_cycle, best_error_ps, period_ps, pclk_period_ps);
+    end
+    if (best_pclk < 0) begin
+      report_error("commit trial found no pclk edge to start from");
+      finish_run();
+    end
+
+    apb_post(1'b1, REG_PROF_COMMIT, 32'(commit_profile), RESP_OKAY, 1'b0, 32'd0, 32'd0, best_pclk);
+    item.not_before = 32'(best_cycle - 1);
+    corr_queue.push_back(item);
+    apb_join();
+    wait_traffic();
+    if (apb_start_ps != best_start_ps || corr_last_accept != best_cycle) begin
+      report_error($sformatf("commit trial %0d placed at %0d ps and cycle %0d, planned %0d ps and cycle %0d",
+                             commit_index, apb_start_ps, corr_last_accept, best_start_ps, best_cycle));
+    end
+
+    // Steps of at most one clk period leave no landing cycle out, whatever the pclk phase.
+    offset_ps = best_accept_ps - best_start_ps;
+    if (commit_index != 0 && (offset_ps <= commit_last_ps || offset_ps - commit_last_ps > period_ps)) begin
+      report_error($sformatf("commit trial %0d moved the correlation by %0d ps, outside 1 ps to one clk period",
+                             commit_index, offset_ps - commit_last_ps));
+    end
+    if (commit_index == 0) begin
+      commit_first_ps = offset_ps;
+    end
+    commit_last_ps = offset_ps;
+    if (channel_variant[channel]) begin
+      if (commit_new_count == 0) begin
+        commit_switch_ps = offset_ps;
+      end
+      commit_new_count = commit_new_count + 1;
+    end else begin
+      commit_old_count = commit_old_count + 1;
+    end
+    commit_index = commit_index + 1;
+    if (commit_index == commit_trials) begin
+      finish_commit_sweep(period_ps);
+    end
+  endtask
+
+  // The switch from the old to the new profile marks the term 0 read, so the trials before it must
+  // reach across the whole read window.
+  task automatic finish_commit_sweep(input longint period_ps);
+    $display("commit sweep: %0d trials from %0d to %0d ps, old profile in %0d, new in %0d from %0d ps",
+             commit_trials, commit_first_ps, commit_last_ps, commit_old_count, commit_new_count, commit_switch_ps);
+    if (commit_old_count == 0 || commit_new_count == 0) begin
+      report_error("commit sweep did not see both the old and the new profile");
+    end else if (commit_switch_ps - commit_first_ps < longint'(commit_old_side) * period_ps
+                 || commit_last_ps - commit_switch_ps < longint'(commit_new_side) * period_ps) begin
+      report_error($sformatf("commit sweep does not reach %0d clk periods before the switch and %0d after it",
+                             commit_old_side, commit_new_side));
+    end
+  endtask
+
   task automatic run_script();
     logic [63:0] header;
     int expected_total;
@@ -1521,6 +1754,9 @@ module trk_tb;
       case (header[63:56])
         OP_END: begin
           expected_total = int'(header[31:0]);
+          if (commit_index != commit_trials) begin
+            report_error($sformatf("commit sweep ended after %0d of %0d trials", commit_index, commit_trials));
+          end
           wait_traffic();
           wait_axi();
           apb_join();
@@ -1556,6 +1792,8 @@ module trk_tb;
         OP_RESET: op_reset(header);
         OP_APB_JOIN: apb_join();
         OP_SWEEP: op_sweep(header);
+        OP_COMMIT_SWEEP: op_commit_sweep(header);
+        OP_COMMIT_TRIAL: op_commit_trial();
         default: begin
           report_error($sformatf("unknown script word %h at %0d", header, script_pc - 1));
           finish_run();

@@ -42,6 +42,12 @@ op[63:56] flags[55:48] a[47:32] b[31:0], followed by the words that it needs.
                 register read, a channel read and a channel write, 6 both resets under a register
                 write); kinds 4 and 5 are followed by {second CHAN_ADDR, first CHAN_ADDR}, the
                 second word's value, the written CHAN_ADDR and its present value
+  0F COMMIT_SWEEP flags = profile, a = trials, b = offset of the first trial's correlation from the
+                start of its commit, in clk periods (signed), followed by {step in hundredths of a
+                clk period [47:32], clk periods that the trials must reach before the switch to the
+                new profile [31:16] and after it [15:0]}
+  10 COMMIT_TRIAL a PROF_COMMIT write of the sweep's profile and the CORR operation that follows it,
+                placed at the sweep's next offset from each other
 """
 
 import argparse
@@ -54,6 +60,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.append(str(ROOT / "model"))
 
+import schedule  # noqa: E402
 import trk_model  # noqa: E402
 
 TESTS = ("workload", "backpressure", "axi", "apb", "same_channel", "reset_clk", "reset_apb",
@@ -75,6 +82,8 @@ BURST = 0x0B
 RESET = 0x0C
 APB_JOIN = 0x0D
 SWEEP = 0x0E
+COMMIT_SWEEP = 0x0F
+COMMIT_TRIAL = 0x10
 
 EXPECT_DROP = 0
 EXPECT_EXACT = 1
@@ -337,16 +346,20 @@ NOISE_SIGMA = 2048.0
 EPOCH_S = 1e-3
 
 
-def profile_set(rng):
-    """Eight dynamics classes, jerk densities from a static receiver to a launch vehicle."""
+def jerk_terms(jerk):
+    """Process noise terms q00 to q22 of white jerk with spectral density jerk."""
     weights = [1 / 20, 1 / 8, 1 / 6, 1 / 3, 1 / 2, 1.0]
     exponents = [40, 44, 46, 48, 50, 52]
+    terms = [max(1, round(jerk * weight * 2.0 ** exponent)) for weight, exponent in zip(weights, exponents)]
+    return [min(term, 0xFFFFFF) for term in terms]
+
+
+def profile_set(rng):
+    """Eight dynamics classes, jerk densities from a static receiver to a launch vehicle."""
     profiles = []
     for profile in range(8):
-        jerk = 1e-13 * 3.0 ** profile
-        terms = [max(1, round(jerk * weight * 2.0 ** exponent)) for weight, exponent in zip(weights, exponents)]
         noise = round(NOISE_SIGMA ** 2 / 16 * rng.uniform(0.8, 1.25))
-        profiles.append([min(term, 0xFFFFFF) for term in terms] + [noise])
+        profiles.append(jerk_terms(1e-13 * 3.0 ** profile) + [noise])
     return profiles
 
 
@@ -969,7 +982,140 @@ def make_profile_commit(bench):
     bench.strobe()
     bench.read_table(128)
     bench.check_profiles((3, 5))
+
+    commit_sweep(bench, stimulus, 5)
     bench.end()
+
+
+# Commit sweep, in clk cycles. A correlation accepted d cycles after the start of a PROF_COMMIT
+# access reaches offset 0 of its update at d + 5 (router 2, issue 2 and 1 to offset 0, from
+# Carrier tracking array specification, section Latency) and reads its profile from offset FIRST to
+# LAST of the schedule (Filter numerics, section Update schedule). The copy lands c cycles after the access
+# starts, with c from 0 to COMMIT_CROSSING for the bridge's request flop, the two clk synchronizer
+# flops and the register access. For every c the trials must pass from a copy SWEEP_MARGIN cycles
+# after the term 6 read to one SWEEP_MARGIN cycles before the term 0 read, so d runs from
+# -(5 + LAST + 1 + SWEEP_MARGIN) to COMMIT_CROSSING - 5 - FIRST + SWEEP_MARGIN. The testbench finds
+# the switch from the old to the new profile on the run and fails when the trials do not reach the
+# window and its margins around it, so a slower crossing cannot leave part of the window out.
+TOP_TO_OFFSET0 = 2 + schedule.ISSUE_DELAY + 1
+COMMIT_CROSSING = 15
+SWEEP_MARGIN = 2
+
+# Trials step by 0.8 clk period, so that the placement's error of up to half a nanosecond against the
+# pclk phase still leaves no landing cycle out.
+SWEEP_STEP = 80
+FOLLOW_UPS = 2
+SWEEP_TRIES = 20
+
+
+def profile_reads():
+    """First and last profile read offsets of the schedule with two lanes."""
+    offsets, _, error = schedule.schedule(2, schedule.CONFIGURATIONS[2])
+    if error:
+        sys.exit("schedule: " + error)
+    reads = [offset for op, offset in zip(trk_model.OPS, offsets) if isinstance(op, trk_model.ProfileRead)]
+    return min(reads), max(reads)
+
+
+def run_updates(words, corr_words, profiles):
+    results = []
+    for corr_word, terms in zip(corr_words, profiles):
+        words, command, beat0, beat1 = trk_model.update(words, corr_word, terms)
+        results.append((command, beat0, beat1))
+    return results
+
+
+def tears_show(words, corr_words, old, new, later):
+    """True when the command and observations tell every torn profile from the old and new ones.
+
+    A commit after the term 0 read can give an update old term 0 with any other terms new, whatever
+    order terms 1 to 6 are read in. The first command picks the branch, as in the testbench, and the
+    torn result must then differ from that branch in some command or observation word.
+    """
+    rest = [later] * (len(corr_words) - 1)
+    branches = [run_updates(words, corr_words, [terms] + rest) for terms in (old, new)]
+    if branches[0][0][0] == branches[1][0][0]:
+        return False
+    for mask in range(2, 128, 2):
+        torn = [new[term] if (mask >> term) & 1 else old[term] for term in range(7)]
+        first = run_updates(words, corr_words[:1], [torn])[0]
+        branch = next((results for results in branches if results[0][0] == first[0]), None)
+        if branch is None or first != branch[0]:
+            continue
+        if run_updates(words, corr_words, [torn] + rest) == branch:
+            return False
+    return True
+
+
+def read_channels(bench, channels, arid=9):
+    low = 2 * min(channels)
+    high = 2 * max(channels) + 2
+    for start in range(low, high, 256):
+        count = min(256, high - start)
+        bench.axi_read(start * 8, count - 1, arid=arid)
+    bench.axi_wait()
+
+
+def commit_sweep(bench, stimulus, profile):
+    """Isolated updates of partition 0, each with a commit of the profile at a stepped offset."""
+    first_read, last_read = profile_reads()
+    old_side = last_read - first_read + 1 + SWEEP_MARGIN
+    lowest = -(TOP_TO_OFFSET0 + last_read + 1 + SWEEP_MARGIN)
+    highest = COMMIT_CROSSING - TOP_TO_OFFSET0 - first_read + SWEEP_MARGIN
+    trials = math.ceil((highest - lowest) * 100 / SWEEP_STEP) + 1
+    channels = [128 + 4 * index for index in range(trials)]
+    for channel in channels:
+        bench.enable(channel)
+
+    # two profiles far apart in every term, committed in turn
+    values = [jerk_terms(1e-9) + [round(NOISE_SIGMA ** 2 / 16 * 1.25)],
+              jerk_terms(1e-12) + [round(NOISE_SIGMA ** 2 / 16 * 0.8)]]
+    final = values[(trials - 1) % 2]
+
+    # the bench's array takes each commit after its trial's update, the alternative before it
+    older = bench.array
+    newer = copy.deepcopy(older)
+    bench.variants = None
+    bench.emit(header(COMMIT_SWEEP, profile, trials, lowest & MASK32),
+               (SWEEP_STEP << 32) | (old_side << 16) | SWEEP_MARGIN)
+    epoch = stimulus.count
+    later_words = {}
+    for index, channel in enumerate(channels):
+        terms = values[index % 2]
+        if any(old == new for old, new in zip(older.active[profile], terms)):
+            sys.exit("commit sweep: a profile term does not change")
+        carrier = stimulus.carriers[channel]
+        tags = [(stimulus.tag + epoch + step) & 0x7FFF for step in range(FOLLOW_UPS + 1)]
+        for _ in range(SWEEP_TRIES):
+            corr_words = [carrier.correlation(epoch + step, tag) for step, tag in enumerate(tags)]
+            if tears_show(older.words[channel], corr_words, older.active[profile], terms, final):
+                break
+        else:
+            sys.exit(f"commit sweep: no correlation of channel {channel} shows every torn profile")
+        later_words[channel] = corr_words[1:]
+
+        bench.write_shadow(terms)
+        for term, value in enumerate(terms):
+            newer.set_shadow(term, value)
+        newer.commit(profile)
+        bench.emit(header(COMMIT_TRIAL))
+        bench.correlate(corr_words[0], group=profile, alternative=newer)
+        older.commit(profile)
+        bench.active[profile] = list(terms)
+    bench.wait()
+
+    # later updates and observations follow the profile that each trial used
+    bench.variants = newer
+    bench.strobe()
+    read_channels(bench, channels)
+    for step in range(FOLLOW_UPS):
+        for channel in channels:
+            bench.correlate(later_words[channel][step])
+        bench.wait()
+        bench.strobe()
+        read_channels(bench, channels)
+    stimulus.count = epoch + FOLLOW_UPS + 1
+    bench.check_profiles((profile,))
 
 
 MAKERS = {
