@@ -13,7 +13,7 @@ set target_scan_length 1000
 set scan_flop_pattern {^sg13g2_sdf}
 set plain_flop_pattern {^sg13g2_(dfrbp|dlh|dll)}
 set filler_pattern {^sg13g2_(fill|decap)}
-set buffer_pattern {^sg13g2_(buf|dlygate|inv)_}
+set buffer_pattern {^sg13g2_(buf_|inv_|dlygate)}
 set synchronizer_first_stage {*sync*stage1*}
 
 source $::env(SETTINGS)
@@ -239,8 +239,11 @@ if {$stage eq "routed"} {
     if {$wire eq "NULL"} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $high} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $high} {
         incr above
         break
       }
