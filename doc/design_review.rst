@@ -70,7 +70,8 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
      - The outline is fixed after the first full pass from its routed cell area, core = (routed
        standard-cell area + 300,205 um2) / 0.53, and checked on every routed partition within 1.5
        points.
-     - floorplan check (scripts/check_floorplan.tcl) on each routed partition
+     - utilization check (scripts/utilization.tcl) and floorplan check (scripts/check_floorplan.tcl)
+       on each routed partition
    * - R7
      - All of one partition's channels first: the input stalls for about 3,970 cycles and the burst
        takes about 16,000 cycles.
