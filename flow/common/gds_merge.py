@@ -62,6 +62,8 @@ if missing:
 
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+# no write time in the file, so the same layout always gives the same GDS
+save_options.gds2_write_timestamps = False
 save_options.select_cell(top.cell_index())
 layout.write(gds_file, save_options)
 print("wrote %s: %d cells under %s" % (gds_file, len(top.called_cells()), top_cell))

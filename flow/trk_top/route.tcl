@@ -68,7 +68,11 @@ puts [format "global route: slow setup %.3f, fast hold %.3f" \
 # hand, which touches only those paths and a few others.
 set setup_margin 0.6
 set hold_margin 0.05
-repair_design
+# Sign-off extracts the slow corner with 1.12 times the capacitance of this
+# stage's estimate, so slew and capacitance repair keep 15% in hand. Without
+# it the long scan_en branches to the observation buffers ended 6% over.
+set electrical_margin 15
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
