@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is one run of the layout flow or of sign-off. Slack is in ns, setup
+(WNS, TNS) at the slow corner and hold at the fast corner, in the functional
+mode. Area is the standard-cell area without fill, in um2; the two memory
+banks add 300,205 um2 to it. Overflow counts global-routing tracks over the
+real capacity of a gcell edge. Runs marked as estimates time the wires from
+the placement or the global routes; the others read extracted parasitics.
+
+================================  ==========  ===============  ========  =======  ======  ========  =====  =======
+Run                               Commit      Stage reached    WNS       TNS      Hold    Overflow  DRC    Area
+================================  ==========  ===============  ========  =======  ======  ========  =====  =======
+part-place (estimate)             b592268     placement        +0.503    0.000    +0.046  --        --     588,575
+part-cts-1 (estimate)             b592268     clock tree       +0.627    0.000    +0.050  --        --     607,682
+part-cts-2 (estimate)             b592268     clock tree       +0.570    0.000    +0.050  --        --     609,513
+part-route-1 (estimate)           b592268     detailed route   +0.490    0.000    +0.050  0         0      610,010
+part-final-1 (no wires, invalid)  b592268     fill, views      +1.375    0.000    -0.063  0         0      610,010
+part-final-2                      b592268     fill, views      +0.543    0.000    +0.064  0         0      610,010
+signoff slack, electrical         b592268     sign-off         +0.731    0.000    +0.069  0         0      610,010
+signoff layout and clocks         b592268     sign-off         --        --       --      0         0      610,010
+signoff whole-1                   b592268     sign-off (fail)  +0.731    0.000    +0.069  0         0      610,010
+signoff whole-2, recorded         b592268     sign-off (fail)  +0.731    0.000    +0.069  0         0      610,010
+part-cts-3, outline (estimate)    e70ac9e     clock tree       +0.348    0.000    +0.050  --        --     602,493
+part-route-2 (estimate)           e70ac9e     detailed route   +0.444    0.000    +0.052  0         0      602,185
+part-final-3                      e70ac9e     fill, views      +0.536    0.000    +0.054  0         0      602,185
+signoff slack, electrical         e70ac9e     sign-off         +0.622    0.000    +0.095  0         0      602,185
+signoff whole-3, recorded         e70ac9e     sign-off (fail)  +0.622    0.000    +0.095  0         0      602,185
+part-cts-4, new RTL (estimate)    a017676     clock tree       +0.664    0.000    +0.050  --        --     604,961
+part-route-3 (estimate)           a017676     detailed route   +0.393    0.000    +0.066  0         0      608,390
+part-final-4                      a017676     fill, views      +0.366    0.000    +0.072  0         0      608,390
+signoff slack, electrical         a017676     sign-off         +0.344    0.000    +0.098  0         0      608,390
+top-place (estimate)              b592268     placement        +0.505    0.000    +0.328  --        --     358,279
+top-cts-1 (estimate)              b592268     clock tree       +0.725    0.000    +0.051  --        --     361,706
+top-route-1 (estimate)            b592268     detailed route   +0.787    0.000    +0.074  0         0      377,333
+top-final-1                       b592268     fill             +0.833    0.000    +0.081  0         0      377,334
+top signoff slack, electrical     b592268     sign-off (fail)  +0.807    0.000    +0.099  0         0      377,334
+top-cts-2 (estimate)              b592268     clock tree       +0.504    0.000    +0.051  --        --     361,539
+top-route-2 (estimate)            b592268     detailed route   +0.788    0.000    +0.075  0         0      377,998
+top-final-2                       b592268     fill             +0.820    0.000    +0.076  0         0      377,998
+top signoff slack, electrical     b592268     sign-off         +0.788    0.000    +0.091  0         0      377,998
+top signoff layout and clocks     b592268     sign-off         --        --       --      0         0      377,998
+top signoff whole-1 (stopped)     b592268     sign-off (fail)  --        --       --      0         --     377,998
+top-place-2 (estimate)            cec94ea     placement        +0.109    0.000    +0.346  --        --     360,463
+top-cts-3 (estimate)              cec94ea     clock tree       +0.644    0.000    +0.054  --        --     369,179
+top-route-3 (estimate)            cec94ea     detailed route   +0.598    0.000    +0.081  0         0      383,244
+top-final-3                       cec94ea     fill             +0.633    0.000    +0.062  0         0      383,245
+top signoff slack, electrical     cec94ea     sign-off         +0.547    0.000    +0.088  0         0      383,245
+top-route-4 (estimate)            d93b8c9     detailed route   +0.976    0.000    +0.081  0         0      382,845
+top-final-4                       d93b8c9     fill             +0.930    0.000    +0.079  0         0      382,846
+top signoff slack, electrical     d93b8c9     sign-off         +0.965    0.000    +0.087  0         0      382,846
+top flat timing (script)          d93b8c9     sign-off         +0.404    0.000    +0.065  0         0      382,846
+top signoff whole-2 (stopped)     d93b8c9     sign-off         --        --       --      0         --     382,846
+top signoff whole-3 (stopped)     d93b8c9     sign-off         --        --       --      --        --     382,846
+part release-1 signoff            a017676     sign-off         +0.344    0.000    +0.098  0         0      608,390
+top release-1 signoff             a017676     sign-off (fail)  --        --       --      0         --     380,280
+part release-2 signoff            d3d1923     sign-off         +0.344    0.000    +0.098  0         0      608,390
+top release-2 signoff             d3d1923     sign-off         +0.517    0.000    +0.074  0         0      380,403
+================================  ==========  ===============  ========  =======  ======  ========  =====  =======
+
+The back-end stage scripts were not yet committed at b592268; the rows from
+part-cts-1 to signoff whole-2 ran them from the working tree. The rows from
+part-cts-3 to signoff whole-3 ran on the outline of e70ac9e with the RTL from
+before d93b8c9, and the rows from part-cts-4 on with the RTL of d93b8c9.
+
+The top's rows up to top signoff whole-1 ran its back-end stages from the
+working tree as well.
+Their area is the top's own standard cells, without the partitions and the
+four memory banks, and the placement rows give hold at the slow corner. From
+top-place-2 on, the top is built on the partition's lower outline, and from
+top-route-4 on with the routing stage's setup margin of 0.6 ns.
+
+Records
+-------
+
+* `trk_part_clock_tree.rst`: pin swaps in repair, and how early the memory
+  banks are clocked.
+* `trk_part_final_timing.rst`: a hold miss that came from timing without
+  wires.
+* `trk_part_routed.rst`: the first routed partition, its views and its
+  sign-off of slack, limits, layout and clocks.
+* `trk_part_signoff.rst`: the whole sign-off runs of the partition, and the
+  outline set from the first routed area.
+* `release_signoff.rst`: the release builds, the top's slew and partition GDS faults, and
+  both levels' SIGNOFF PASS.
+* `top_routed.rst`: the first routed top, its clock tree against the
+  partitions' insertion delay, the port buffer that repair removed, and its
+  sign-off of slack, limits, layout and clocks, the new partition outline
+  and the setup margin at the partition boundary.
+* `top_signoff.rst`: the whole sign-off runs of the top, all stopped before a
+  verdict, and the checks that passed in them.
