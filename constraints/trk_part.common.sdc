@@ -8,7 +8,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # port loads and drivers
 # A session that writes the partition's timing views sets timing_view to 1 first. The views then
 # carry no port driver, since the top's own cells drive every partition input.
-set_load 0.010 [concat [all_inputs] [all_outputs]]
+set_load 0.010 [all_inputs]
+
+# Each output drives a wire across the top's logic strip. The loads are the largest that the
+# routed top of the first release put on each group, rounded up, so that the partition's own
+# repair sizes its output paths for them.
+set_load 0.230 [get_ports {cfg_ready cfg_rvalid cfg_rdata[*] cfg_error}]
+set_load 0.070 [get_ports corr_ready]
+set_load 0.140 [get_ports {prof_valid prof_addr[*]}]
+set_load 0.210 [get_ports {cmd_valid cmd_data[*]}]
+set_load 0.180 [get_ports {obs_valid obs_addr[*] obs_data[*]}]
+set_load 0.210 [get_ports {scan_out[*]}]
 if {![info exists ::timing_view] || !$::timing_view} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }

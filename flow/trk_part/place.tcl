@@ -20,8 +20,22 @@ source $::env(SCAN_STITCH_SCRIPT)
 global_placement -incremental -timing_driven -virtual_cts -density $place_density
 
 # ports and electrical repair
+# Every output leaves through one buffer of a fixed, strong drive, kept out
+# of repair. Its delay then changes little with the top's wire, so the
+# timing views and the top's flat timing agree on the boundary paths.
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer_cell
+set output_buffers {}
+foreach port [get_ports -quiet * -filter "direction == output"] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+    lappend output_buffers [get_cells -of_objects $pin]
+  }
+}
+if {[llength $output_buffers] != [llength [all_outputs]]} {
+  error "[llength $output_buffers] output buffers for [llength [all_outputs]] outputs"
+}
+set_dont_touch $output_buffers
 repair_design
 detailed_placement
 check_placement -verbose

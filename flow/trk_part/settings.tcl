@@ -55,3 +55,4 @@ set max_routing_layer Metal5
 set place_density 0.60
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set tie_separation 10.0
+set output_buffer_cell sg13g2_buf_8

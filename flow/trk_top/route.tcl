@@ -62,11 +62,11 @@ puts [format "global route: slow setup %.3f, fast hold %.3f" \
   [corner_worst_slack slow max] [corner_worst_slack fast min]]
 
 # repair on the global routes
-# The partitions' Liberty views see only the load on an output, not the long
-# wire behind it, and flat timing found the partition-to-top paths about
-# 0.45 ns slower than the views do. Setup repair therefore keeps 0.6 ns in
-# hand, which touches only those paths and a few others.
-set setup_margin 0.6
+# Every partition output leaves through a fixed strong buffer that was sized
+# for the top's load, so the views time the boundary paths as flat timing
+# does. The setup margin only covers the difference between the global
+# routes' estimate and the extracted wires, as in the tree stage.
+set setup_margin 0.10
 set hold_margin 0.05
 # Sign-off extracts the slow corner with 1.12 times the capacitance of this
 # stage's estimate, so slew and capacitance repair keep 15% in hand. Without
