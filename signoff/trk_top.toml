@@ -9,6 +9,21 @@ synth = "$build/synth/trk_top/trk_top.v"
 def = "$build/trk_top/final/trk_top.def"
 gds = "$build/trk_top/final/trk_top.gds"
 
+# The flow, the timing views and flat timing use the kit's released standard-cell
+# Liberty, whose delays are up to 0.3 ns longer on a partition path than those of
+# the flow platform's older copy. Sign-off times with the same files.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trk_top.func.sdc"]
