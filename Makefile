@@ -83,6 +83,7 @@ include flow/trk_top.mk
 include flow/trk_part_back.mk
 include flow/trk_top_back.mk
 include flow/checks.mk
+include flow/boundary.mk
 
 # what CI runs on every landing
 ci-flow: synth mem-inventory part-place part-equivalence part-inventory part-check
