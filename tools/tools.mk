@@ -10,18 +10,69 @@ EQUIVALENCE_WALL_S ?= 900
 $(TECH_DIR)/macros.mk: tools/tech_setup.tcl
 	tclsh tools/tech_setup.tcl $(TECH_DIR)
 
-# synthesis of one level
-# $(call synthesize,TOP,SDC,BLACKBOXES,FOLDER)
+# synthesis of one level, by synth.tcl unless another script is given
+# $(call synthesize,TOP,SDC,BLACKBOXES,FOLDER[,SCRIPT])
 define synthesize
 	@mkdir -p $4
 	SYNTH_TOP=$1 SYNTH_SDC=$2 SYNTH_BLACKBOXES="$3" SYNTH_DIR=$4 \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
 	SYNTH_RESETS="$(RESETS_$1)" SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	$(SYNTHESIS) tools/synth.tcl > $4/synth.log 2>&1 || (tail -20 $4/synth.log; false)
+	$(SYNTHESIS) $(or $5,tools/synth.tcl) > $4/synth.log 2>&1 || (tail -20 $4/synth.log; false)
 	@grep -h "FLOW-040\|PROOF-001" $4/synth.log
 	@cat $4/counts.txt
 endef
+
+# cells, flops and area of each unit
+# Synthesis runs a second time with every module kept as a group of cells,
+# and each cell of the flat netlist is counted in the group of its twin.
+UNIT_DIR = $(SYNTH_DIR)/units
+UNIT_SUMMARY := unit sizes
+
+$(UNIT_DIR)/trk_part/trk_part.paths.v: $(SYNTH_DIR)/trk_part/inputs.sum tools/unit_sizes.tcl
+	$(call synthesize,trk_part,constraints/trk_part.func.sdc,,$(@D),tools/unit_sizes.tcl)
+
+$(UNIT_DIR)/trk_top/trk_top.paths.v: $(SYNTH_DIR)/trk_top/inputs.sum tools/unit_sizes.tcl
+	$(call synthesize,trk_top,constraints/trk_top.func.sdc,trk_part,$(@D),tools/unit_sizes.tcl)
+
+# $(call unit_sizes,TOP,FLAT_NETLIST,COUNTS_FOLDER,LOG)
+unit_sizes = $(PYTHON_EXE) scripts/unit_sizes.py --top $1 --units scripts/unit_sizes.$1.txt \
+  --liberty $(STD_SLOW_LIB) $(foreach lib,$(MACRO_SLOW_LIBS),--macro-liberty $(lib)) \
+  $(if $(filter trk_top,$1),--box $(SYNTH_DIR)/trk_part/trk_part.v) \
+  $(foreach file,$(RTL_PACKAGES),--constants $(file)) \
+  $(foreach port,scan_en $(RESETS_$1),--ignore-input $(port)) \
+  --counts $3/counts.txt --usage $3/cells.txt $2 $(UNIT_DIR)/$1/$1.paths.v > $4 2>&1
+
+UNIT_INPUTS = $(UNIT_DIR)/$1/$1.paths.v $(SYNTH_DIR)/$1/$1.v scripts/unit_sizes.py scripts/unit_sizes.$1.txt
+
+$(UNIT_DIR)/trk_part.txt: $(call UNIT_INPUTS,trk_part)
+	$(call checked_run,$(UNIT_SUMMARY),$(call unit_sizes,trk_part,$(SYNTH_DIR)/trk_part/trk_part.v,\
+	  $(SYNTH_DIR)/trk_part,$@.log),$@.log)
+	cp $@.log $@
+
+$(UNIT_DIR)/trk_top.txt: $(call UNIT_INPUTS,trk_top) $(SYNTH_DIR)/trk_part/trk_part.v
+	$(call checked_run,$(UNIT_SUMMARY),$(call unit_sizes,trk_top,$(SYNTH_DIR)/trk_top/trk_top.v,\
+	  $(SYNTH_DIR)/trk_top,$@.log),$@.log)
+	cp $@.log $@
+
+.PHONY: unit-sizes unit-sizes-bad
+unit-sizes: $(UNIT_DIR)/trk_part.txt $(UNIT_DIR)/trk_top.txt
+	@cat $^
+
+# A netlist that lost one gate has cells without a twin, and counts taken
+# from another netlist do not match the sum of the units.
+UNIT_BAD_DIR = $(UNIT_DIR)/bad
+
+unit-sizes-bad: $(call UNIT_INPUTS,trk_part)
+	@mkdir -p $(UNIT_BAD_DIR)/counts
+	awk '!done && /^  sg13g2_nand2_1 / { skip = 1; done = 1 } !skip { print } skip && /\);/ { skip = 0 }' \
+	  $(SYNTH_DIR)/trk_part/trk_part.v > $(UNIT_BAD_DIR)/trk_part.v
+	$(call expect_failure,$(UNIT_SUMMARY),$(call unit_sizes,trk_part,$(UNIT_BAD_DIR)/trk_part.v,\
+	  $(SYNTH_DIR)/trk_part,$(UNIT_BAD_DIR)/gate.log),$(UNIT_BAD_DIR)/gate.log)
+	awk '$$1 == "cells" { $$2 += 1 } { print }' $(SYNTH_DIR)/trk_part/counts.txt > $(UNIT_BAD_DIR)/counts/counts.txt
+	cp $(SYNTH_DIR)/trk_part/cells.txt $(UNIT_BAD_DIR)/counts/
+	$(call expect_failure,$(UNIT_SUMMARY),$(call unit_sizes,trk_part,$(SYNTH_DIR)/trk_part/trk_part.v,\
+	  $(UNIT_BAD_DIR)/counts,$(UNIT_BAD_DIR)/counts.log),$(UNIT_BAD_DIR)/counts.log)
 
 # one layout stage, from the stage script and the database before it
 # $(call layout_stage,SCRIPT,OUTPUT_BASE,INPUT_DATABASE)
