@@ -23,7 +23,10 @@ puts [format "global route: slow setup %.3f, fast hold %.3f" \
   [corner_worst_slack slow max] [corner_worst_slack fast min]]
 
 # repair on the global routes
-set setup_margin 0.05
+# Sign-off times the slow corner with 1.12 times the extracted capacitance.
+# Its worst path then had 0.35 ns less setup slack than these routes showed
+# (-0.017 against +0.336 ns), so repair keeps 0.4 ns in hand.
+set setup_margin 0.40
 set hold_margin 0.05
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
