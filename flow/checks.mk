@@ -14,11 +14,12 @@ MEMORY_MODELS = $(filter %/RM_IHPSG13_1P_512x64_c2_bm_bist.v %/RM_IHPSG13_1P_cor
   check-utilization check-utilization-placed check-utilization-bad \
   check-currents check-currents-part check-currents-top check-currents-bad \
   check-tm2 check-tm2-bad \
-  check-flat-timing check-flat-timing-placed check-flat-timing-bad
+  check-flat-timing check-flat-timing-placed check-flat-timing-bad \
+  check-floorplan check-floorplan-part check-floorplan-top check-floorplan-bad
 
-checks: check-reset check-scan check-utilization check-currents check-tm2 check-flat-timing
+checks: check-reset check-scan check-utilization check-currents check-tm2 check-flat-timing check-floorplan
 checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-currents-bad check-tm2-bad \
-  check-flat-timing-bad
+  check-flat-timing-bad check-floorplan-bad
 
 # $(call file_list,LIST,FILES)
 define file_list
@@ -32,7 +33,7 @@ endef
 define checked_run
 	@mkdir -p $(dir $3)
 	@$2; status=$$?; \
-	  grep -h "^$1: " $3 | head -14; \
+	  grep -h "^$1: " $3 | head -40; \
 	  if [ $$status -ne 0 ] || ! grep -q "^$1: PASS" $3; then \
 	    grep -q "^$1: " $3 || tail -5 $3; \
 	    echo "$1: FAIL, exit $$status (log $3)"; exit 1; \
@@ -254,3 +255,73 @@ check-flat-timing-bad: $(TOP_DIR)/5_place.v $(PART_DIR)/5_place.v
 	  $(FLAT_DIR)/bad/func.log)
 	@grep -q "^$(FLAT_SUMMARY): func slow setup slack -" $(FLAT_DIR)/bad/func.log \
 	  || (echo "$(FLAT_SUMMARY): the bad input failed for another reason"; false)
+
+# floorplan targets of both routed levels
+FLOORPLAN_DIR = $(CHECK_DIR)/floorplan
+PART_FLOORPLAN_SUMMARY := partition floorplan
+TOP_FLOORPLAN_SUMMARY := top floorplan
+FLOORPLAN_PART_DEF = $(PART_DIR)/final/trk_part.def
+FLOORPLAN_TOP_DEF = $(TOP_DIR)/final/trk_top.def
+FLOORPLAN_WALL_S ?= 900
+
+# $(call part_floorplan,DEF,LOG)
+part_floorplan = DEF_FILE=$1 STAGE=routed SETTINGS=flow/trk_part/settings.tcl TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+  MACRO_LEFS="$(MACRO_LEFS)" timeout $(FLOORPLAN_WALL_S) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) \
+  scripts/check_floorplan.tcl > $2 2>&1
+
+# $(call top_floorplan,DEF,LOG)
+top_floorplan = DEF_FILE=$1 SETTINGS=flow/trk_top/settings.tcl TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+  MACRO_LEFS="$(MACRO_LEFS)" PART_LEF=$(PART_DIR)/final/trk_part.lef timeout $(FLOORPLAN_WALL_S) \
+  openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_top_floorplan.tcl > $2 2>&1
+
+check-floorplan: check-floorplan-part check-floorplan-top
+
+check-floorplan-part:
+	$(call checked_run,$(PART_FLOORPLAN_SUMMARY),$(call part_floorplan,$(FLOORPLAN_PART_DEF),\
+	  $(FLOORPLAN_DIR)/trk_part.log),$(FLOORPLAN_DIR)/trk_part.log)
+
+check-floorplan-top:
+	$(call checked_run,$(TOP_FLOORPLAN_SUMMARY),$(call top_floorplan,$(FLOORPLAN_TOP_DEF),\
+	  $(FLOORPLAN_DIR)/trk_top.log),$(FLOORPLAN_DIR)/trk_top.log)
+
+# planted faults and the item each must fail
+FLOORPLAN_ITEM_outline := outline
+FLOORPLAN_ITEM_pin-order := pins:order
+FLOORPLAN_ITEM_south-pin := pins:south
+FLOORPLAN_ITEM_west-pin := pins:west
+FLOORPLAN_ITEM_channel := partitions:channels
+FLOORPLAN_ITEM_partition-flip := partitions:pin_edge
+FLOORPLAN_ITEM_bank-flip := memories:orientations
+FLOORPLAN_ITEM_bank-move := memories:places
+FLOORPLAN_ITEM_signal-layers := routing:layers
+FLOORPLAN_ITEM_intrusion := routing:partitions
+FLOORPLAN_ITEM_strap-layer := grid:straps
+TOP_FLOORPLAN_FAULTS := outline pin-order south-pin west-pin channel partition-flip bank-flip bank-move \
+  signal-layers intrusion strap-layer
+PART_FLOORPLAN_FAULTS := signal-layers
+TOP_FLOORPLAN_BAD := $(TOP_FLOORPLAN_FAULTS:%=check-floorplan-bad-top-%)
+PART_FLOORPLAN_BAD := $(PART_FLOORPLAN_FAULTS:%=check-floorplan-bad-part-%)
+.PHONY: $(TOP_FLOORPLAN_BAD) $(PART_FLOORPLAN_BAD)
+
+check-floorplan-bad: $(PART_FLOORPLAN_BAD) $(TOP_FLOORPLAN_BAD)
+
+# Each bad copy is removed once its check has failed on the right item.
+$(PART_FLOORPLAN_BAD): check-floorplan-bad-part-%:
+	@mkdir -p $(FLOORPLAN_DIR)/bad
+	awk -v fault=$* -f tests/layout/floorplan_fault.awk $(FLOORPLAN_PART_DEF) $(FLOORPLAN_PART_DEF) \
+	  > $(FLOORPLAN_DIR)/bad/trk_part.$*.def
+	$(call expect_failure,$(PART_FLOORPLAN_SUMMARY),$(call part_floorplan,$(FLOORPLAN_DIR)/bad/trk_part.$*.def,\
+	  $(FLOORPLAN_DIR)/bad/trk_part.$*.log),$(FLOORPLAN_DIR)/bad/trk_part.$*.log)
+	@grep "^$(PART_FLOORPLAN_SUMMARY): $(FLOORPLAN_ITEM_$*) FAIL" $(FLOORPLAN_DIR)/bad/trk_part.$*.log \
+	  || (echo "$(PART_FLOORPLAN_SUMMARY): the $* fault did not fail $(FLOORPLAN_ITEM_$*)"; false)
+	@rm $(FLOORPLAN_DIR)/bad/trk_part.$*.def
+
+$(TOP_FLOORPLAN_BAD): check-floorplan-bad-top-%:
+	@mkdir -p $(FLOORPLAN_DIR)/bad
+	awk -v fault=$* -f tests/layout/floorplan_fault.awk $(FLOORPLAN_TOP_DEF) $(FLOORPLAN_TOP_DEF) \
+	  > $(FLOORPLAN_DIR)/bad/trk_top.$*.def
+	$(call expect_failure,$(TOP_FLOORPLAN_SUMMARY),$(call top_floorplan,$(FLOORPLAN_DIR)/bad/trk_top.$*.def,\
+	  $(FLOORPLAN_DIR)/bad/trk_top.$*.log),$(FLOORPLAN_DIR)/bad/trk_top.$*.log)
+	@grep "^$(TOP_FLOORPLAN_SUMMARY): $(FLOORPLAN_ITEM_$*) FAIL" $(FLOORPLAN_DIR)/bad/trk_top.$*.log \
+	  || (echo "$(TOP_FLOORPLAN_SUMMARY): the $* fault did not fail $(FLOORPLAN_ITEM_$*)"; false)
+	@rm $(FLOORPLAN_DIR)/bad/trk_top.$*.def

@@ -16,28 +16,51 @@ set filler_pattern {^sg13g2_(fill|decap)}
 set buffer_pattern {^sg13g2_(buf_|inv_|dlygate)}
 set synchronizer_first_stage {*sync*stage1*}
 
-source $::env(SETTINGS)
+set summary "partition floorplan"
+proc fail {text} {
+  puts "$::summary: FAIL, $text"
+  exit 1
+}
+
+foreach name {DEF_FILE SETTINGS STAGE TECH_LEF SC_LEF MACRO_LEFS} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
+  }
+}
 set stage $::env(STAGE)
+if {$stage ni {placed routed}} {
+  fail "STAGE is '$stage', not placed or routed"
+}
+foreach file [list $::env(DEF_FILE) $::env(SETTINGS) $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(MACRO_LEFS)] {
+  if {![file readable $file]} {
+    fail "cannot read $file"
+  }
+}
+source $::env(SETTINGS)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $::env(DEF_FILE)
+if {[catch {read_def $::env(DEF_FILE)} message]} {
+  fail "the DEF does not read: $message"
+}
 set block [ord::get_db_block]
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
-set failures 0
+set items 0
+set failed {}
 proc verdict {name ok text} {
-  global failures
+  global summary items failed
+  incr items
   if {$ok} {
-    puts [format "PASS  %-20s %s" $name $text]
+    puts "$summary: $name PASS, $text"
   } else {
-    puts [format "FAIL  %-20s %s" $name $text]
-    incr failures
+    puts "$summary: $name FAIL, $text"
+    lappend failed $name
   }
 }
 
@@ -227,29 +250,62 @@ verdict grid:layers [expr {[llength $grid_layers] > 0 && [llength $extra] == 0}]
   "grid on [lsort $grid_layers][expr {[llength $extra] ? ", outside the plan: $extra" : ""}]"
 
 # signal wires, once routed
+# Vias may also reach down to the cells' Metal1 pins.
 if {$stage eq "routed"} {
   set low [[[ord::get_db_tech] findLayer [lindex $target_signal_layers 0]] getRoutingLevel]
   set high [[[ord::get_db_tech] findLayer [lindex $target_signal_layers 1]] getRoutingLevel]
-  set above 0
+  set bottom [[[ord::get_db_tech] findLayer Metal1] getRoutingLevel]
+  set segments 0
+  set patches 0
+  set vias 0
+  set routing_faults {}
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
-      set layer [$decoder getLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $high} {
-        incr above
-        break
+    $decoder begin [$net getWire]
+    set have_point 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION \
+          || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+        set have_point 0
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        if {$have_point} {
+          incr segments
+          set layer [$decoder getLayer]
+          if {![info exists allowed($layer)]} {
+            set allowed($layer) [expr {[$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high}]
+          }
+          if {!$allowed($layer)} {
+            lappend routing_faults "[$net getName] wire on [$layer getName]"
+          }
+        }
+        set have_point 1
+      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+        incr patches
+        set layer [$decoder getLayer]
+        if {![info exists allowed($layer)]} {
+          set allowed($layer) [expr {[$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high}]
+        }
+        if {!$allowed($layer)} {
+          lappend routing_faults "[$net getName] patch on [$layer getName]"
+        }
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        incr vias
+        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        if {![info exists allowed($via)]} {
+          set allowed($via) [expr {[[$via getBottomLayer] getRoutingLevel] >= $bottom \
+            && [[$via getTopLayer] getRoutingLevel] <= $high}]
+        }
+        if {!$allowed($via)} {
+          lappend routing_faults "[$net getName] via [$via getName]"
+        }
       }
     }
   }
-  verdict routing:layers [expr {$above == 0}] "$above signal nets above [lindex $target_signal_layers 1]"
+  verdict routing:layers [expr {$segments > 0 && [llength $routing_faults] == 0}] \
+    "$segments wires, $patches patches and $vias vias, [llength $routing_faults] off [join $target_signal_layers { to }][expr {[llength $routing_faults] ? ", such as [lrange $routing_faults 0 2]" : ""}]"
 }
 
 # scan chains
@@ -360,8 +416,8 @@ for {set k 0} {$k < $target_scan_chains} {incr k} {
 verdict scan:coverage [expr {[dict size $on_chain] == $scan_flops && $chain_faults == 0}] \
   "[dict size $on_chain] of $scan_flops scan flops on the chains"
 
-if {$failures > 0} {
-  puts "floorplan check FAIL ($failures)"
+if {[llength $failed]} {
+  puts "$summary: FAIL, [llength $failed] of $items items ([join $failed {, }])"
   exit 1
 }
-puts "floorplan check PASS"
+puts "$summary: PASS, $items items on the $stage [file tail $::env(DEF_FILE)]"
