@@ -41,7 +41,7 @@ RTL_FILES := $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/
 export PDK_ROOT FLOW_HOME PLATFORM_DIR FLOW_DIR TECH_LEF SC_LEF STD_SLOW_LIB
 export TIE_HIGH_CELL TIE_LOW_CELL DONT_USE_CELLS MACRO_LEFS MACRO_SLOW_LIBS MACRO_WITHDRAWN
 
-.PHONY: all synth ci ci-flow ci-signoff signoff handoff mem-inventory FORCE
+.PHONY: all synth ci ci-flow ci-signoff signoff mem-inventory FORCE
 all: ci-flow
 
 include tools/tools.mk
@@ -94,21 +94,7 @@ ci-signoff:
 
 ci: ci-signoff ci-flow part-early top-early
 
-# hand-off views of both levels for chip integration
-HANDOFF_DIR := $(BUILD)/handoff
-
-handoff: part-handoff top-handoff
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/trk_part $(HANDOFF_DIR)/trk_top
-	cp $(PART_FINAL_DIR)/trk_part.gds $(PART_FINAL_DIR)/trk_part.def $(PART_FINAL_DIR)/trk_part.v \
-	  $(PART_FINAL_DIR)/trk_part.lef $(PART_FINAL_DIR)/trk_part_*.lib $(HANDOFF_DIR)/trk_part/
-	cp $(PART_DIR)/8_final.spef $(HANDOFF_DIR)/trk_part/trk_part.spef
-	cp constraints/trk_part.*.sdc $(HANDOFF_DIR)/trk_part/
-	cp $(TOP_FINAL_DIR)/trk_top.gds $(TOP_FINAL_DIR)/trk_top.def $(TOP_FINAL_DIR)/trk_top.v $(HANDOFF_DIR)/trk_top/
-	cp $(TOP_DIR)/8_final.spef $(HANDOFF_DIR)/trk_top/trk_top.spef
-	cp constraints/trk_top.*.sdc flow/trk_top/pin_order.txt $(HANDOFF_DIR)/trk_top/
-	tclsh scripts/mem_inventory.tcl $(PART_FINAL_DIR)/trk_part.v $(TOP_FINAL_DIR)/trk_top.v \
-	  > $(HANDOFF_DIR)/memory_inventory.txt
-	cat $(HANDOFF_DIR)/memory_inventory.txt
+include flow/handoff.mk
 
 # every level from its sources to GDS, the whole sign-off run of each, then the project's own checks
 signoff:

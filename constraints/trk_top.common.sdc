@@ -9,7 +9,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set correlator_ports [get_ports {corr_* cmd_*}]
 set_load 0.010 $correlator_ports
 set_load 0.020 [delete_from_list [concat [all_inputs] [all_outputs]] $correlator_ports]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A session that writes the top's timing views sets timing_view to 1 first, and the views then
+# carry no port driver, since the integrating level's own cells drive the inputs.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

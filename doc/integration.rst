@@ -9,36 +9,53 @@ given in *Interface specification*, and the design in *Carrier tracking array sp
 Views
 -----
 
+``make handoff`` writes the views of both levels to build/handoff, one folder a level, with the memory
+inventory of both final netlists beside them (memory_inventory.txt).
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 18 41 41
 
    * - view
      - trk_part
      - trk_top
    * - GDS
-     - layout with its two SRAMs
-     - layout with the four partitions and its four SRAMs merged in
+     - trk_part.gds, with its two SRAMs
+     - trk_top.gds, with the four partitions and its four SRAMs merged in
    * - LEF
-     - abstract for the top's flow
-     - abstract for the chip
+     - trk_part.lef, the abstract for the top's flow
+     - trk_top.lef, the abstract for the chip
    * - Liberty
-     - slow and fast corners, from the routed partition
-     - slow and fast corners, from the routed top
+     - trk_part_slow.lib, trk_part_typ.lib, trk_part_fast.lib
+     - trk_top_slow.lib, trk_top_typ.lib, trk_top_fast.lib
    * - netlist
-     - routed Verilog, scan stitched
-     - routed Verilog with trk_part instances
+     - trk_part.v, routed, scan stitched
+     - trk_top.v, routed, with trk_part instances
+   * - DEF
+     - trk_part.def, routed
+     - trk_top.def, routed
    * - SPEF
-     - slow and fast corners
-     - slow and fast corners, the top's own nets
+     - trk_part_slow.spef, trk_part_typ.spef, trk_part_fast.spef
+     - the same three corners for the top's own nets
    * - SDC
-     - func and shift modes
-     - func and shift modes
+     - trk_part.func.sdc, trk_part.shift.sdc
+     - trk_top.func.sdc, trk_top.shift.sdc
+   * - pin order
+     - pin_order.txt, the south edge from west to east
+     - pin_order.txt, the south edge from west to east
 
 The SRAMs' own views (LEF, GDS, Liberty and Verilog model of RM_IHPSG13_1P_512x64_c2_bm_bist) come from
-the PDK and are not delivered. The Liberty views are written from constraints without port driving
-cells, because the surrounding logic drives the ports. For flat timing, the top's SPEF is read together
-with the partition's SPEF at each instance path, u_part0 to u_part3.
+the PDK and are not delivered.
+
+The PDK's extraction rules are nominal, so the typical SPEF is the extraction itself, and the slow and
+fast SPEF carry 1.12 and 0.88 times its capacitance at the same resistance. Each Liberty view is
+written from the final database with the SPEF of its own corner, in a session that loads that corner
+alone, and the top's view times the partitions by their Liberty view of the same corner. The Liberty
+views are written from constraints without port driving cells, because the surrounding logic drives the
+ports. The top's view gives rst_n and presetn a setup check against their clock pin that counts the
+clock's latency inside the block, whereas its constraints bound them by set_max_delay without clock
+latency. For flat timing, the top's SPEF is
+read together with the partition's SPEF of the same corner at each instance path, u_part0 to u_part3.
 
 Clocks and resets
 -----------------

@@ -4,12 +4,13 @@ PART_FINAL_DIR := $(PART_DIR)/final
 PART_SHIFT_SDC := constraints/trk_part.shift.sdc
 PART_BACK_STAGES := 6_cts 7_route 8_final
 PART_BACK_SHARED := flow/common/stage.tcl flow/common/corners.tcl flow/trk_part/settings.tcl \
+  flow/trk_part/pin_order.txt \
   $(PART_SDC) $(PART_SHIFT_SDC) constraints/trk_part.common.sdc $(TECH_DIR)/macros.mk
 PART_SIGNOFF_OUT := $(BUILD)/signoff
 
 export STD_FAST_LIB STD_TYP_LIB MACRO_FAST_LIBS MACRO_TYP_LIBS
 
-.PHONY: part-cts part-route part-final part-gds part-views part-handoff part-back-picture \
+.PHONY: part-cts part-route part-final part-gds part-extract part-views part-handoff part-back-picture \
   part-final-check part-final-equivalence part-slack part-signoff clean-part-back
 
 # stage inputs by content
@@ -72,30 +73,40 @@ $(PART_FINAL_DIR)/trk_part.gds: $(PART_FINAL_DIR)/trk_part.def flow/common/gds_m
 
 part-gds: $(PART_FINAL_DIR)/trk_part.gds
 
+# parasitics of each corner, from the final database
+PART_CORNERS := slow typ fast
+PART_SPEFS := $(PART_CORNERS:%=$(PART_DIR)/9_extract_%.spef)
+
+$(PART_DIR)/stamps/9_extract.sum: flow/common/extract.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(PART_SPEFS) &: $(PART_DIR)/8_final.odb $(PART_DIR)/stamps/9_extract.sum
+	$(call layout_stage,flow/common/extract.tcl,$(PART_DIR)/9_extract,$<)
+
+part-extract: $(PART_SPEFS)
+
 # abstract and timing views, one corner a session
-PART_VIEW_CORNERS := slow typ fast
-PART_VIEWS := $(PART_FINAL_DIR)/trk_part.lef $(PART_VIEW_CORNERS:%=$(PART_FINAL_DIR)/trk_part_%.lib)
-PART_VIEW_INPUTS := $(PART_DIR)/8_final.odb $(PART_DIR)/8_final.spef $(PART_DIR)/stamps/views.sum
+PART_VIEWS := $(PART_FINAL_DIR)/trk_part.lef $(PART_CORNERS:%=$(PART_FINAL_DIR)/trk_part_%.lib)
 
 $(PART_VIEWS): export SDC_FILE := $(abspath $(PART_SDC))
 $(PART_VIEWS): export VIEW_DIR := $(abspath $(PART_FINAL_DIR))
 
 $(PART_FINAL_DIR)/trk_part_%.lib: export VIEW_CORNER = $*
 $(PART_FINAL_DIR)/trk_part_%.lib: export VIEW_KIND := liberty
-$(PART_FINAL_DIR)/trk_part_%.lib: $(PART_VIEW_INPUTS)
+$(PART_FINAL_DIR)/trk_part_%.lib: export VIEW_SPEF = $(abspath $(PART_DIR)/9_extract_$*.spef)
+$(PART_FINAL_DIR)/trk_part_%.lib: $(PART_DIR)/8_final.odb $(PART_DIR)/9_extract_%.spef $(PART_DIR)/stamps/views.sum
 	@mkdir -p $(@D)
 	$(call layout_stage,flow/trk_part/views.tcl,$(PART_DIR)/9_views_$*,$<)
 
-$(PART_FINAL_DIR)/trk_part.lef: export VIEW_CORNER := slow
 $(PART_FINAL_DIR)/trk_part.lef: export VIEW_KIND := abstract
-$(PART_FINAL_DIR)/trk_part.lef: $(PART_VIEW_INPUTS)
+$(PART_FINAL_DIR)/trk_part.lef: $(PART_DIR)/8_final.odb $(PART_DIR)/stamps/views.sum
 	@mkdir -p $(@D)
 	$(call layout_stage,flow/trk_part/views.tcl,$(PART_DIR)/9_views_abstract,$<)
 
 part-views: $(PART_VIEWS)
 
 part-handoff: $(PART_FINAL_DIR)/trk_part.def $(PART_FINAL_DIR)/trk_part.v \
-  $(PART_FINAL_DIR)/trk_part.gds $(PART_VIEWS) $(PART_DIR)/8_final.png
+  $(PART_FINAL_DIR)/trk_part.gds $(PART_VIEWS) $(PART_SPEFS) $(PART_DIR)/8_final.png
 
 # picture of the routed partition
 $(PART_DIR)/8_final.png: $(PART_DIR)/8_final.def flow/common/picture.tcl
@@ -128,6 +139,6 @@ part-signoff: part-handoff
 
 clean-part-back:
 	rm -rf $(PART_BACK_STAGES:%=$(PART_DIR)/%.*) $(PART_BACK_STAGES:%=$(PART_DIR)/stamps/%.sum) \
-	  $(PART_DIR)/stamps/views.sum $(PART_FINAL_DIR)
+	  $(PART_DIR)/stamps/views.sum $(PART_DIR)/stamps/9_extract.sum $(PART_SPEFS) $(PART_FINAL_DIR)
 
 endif

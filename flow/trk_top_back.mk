@@ -11,8 +11,8 @@ TOP_SIGNOFF_OUT := $(BUILD)/signoff
 
 export STD_FAST_LIB STD_TYP_LIB MACRO_FAST_LIBS MACRO_TYP_LIBS
 
-.PHONY: top-cts top-route top-final top-gds top-handoff top-back-picture top-slack top-signoff \
-  clean-top-back
+.PHONY: top-cts top-route top-final top-gds top-extract top-views top-handoff top-back-picture \
+  top-slack top-signoff clean-top-back
 
 # stage inputs by content
 $(TOP_DIR)/stamps/6_cts.sum: $(TOP_BACK_SHARED) flow/trk_top/cts.tcl FORCE
@@ -90,8 +90,47 @@ $(TOP_DIR)/8_final.png: $(TOP_DIR)/8_final.odb flow/common/picture.tcl
 
 top-back-picture: $(TOP_DIR)/8_final.png
 
+# parasitics of each corner, from the final database
+TOP_CORNERS := slow typ fast
+TOP_SPEFS := $(TOP_CORNERS:%=$(TOP_DIR)/9_extract_%.spef)
+
+$(TOP_DIR)/stamps/9_extract.sum: flow/common/extract.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_SPEFS) &: $(TOP_DIR)/8_final.odb $(TOP_DIR)/stamps/9_extract.sum
+	$(call layout_stage,flow/common/extract.tcl,$(TOP_DIR)/9_extract,$<)
+
+top-extract: $(TOP_SPEFS)
+
+# abstract and timing views, one corner a session
+# Each corner's view times the partitions by their own view of that corner.
+TOP_VIEW_SDC := $(TOP_SDC)
+TOP_VIEWS := $(TOP_FINAL_DIR)/trk_top.lef $(TOP_CORNERS:%=$(TOP_FINAL_DIR)/trk_top_%.lib)
+
+$(TOP_DIR)/stamps/views.sum: $(TOP_BACK_SHARED) $(TOP_VIEW_SDC) flow/trk_top/views.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_VIEWS): export SDC_FILE := $(abspath $(TOP_VIEW_SDC))
+$(TOP_VIEWS): export VIEW_DIR := $(abspath $(TOP_FINAL_DIR))
+
+$(TOP_FINAL_DIR)/trk_top_%.lib: export VIEW_CORNER = $*
+$(TOP_FINAL_DIR)/trk_top_%.lib: export VIEW_KIND := liberty
+$(TOP_FINAL_DIR)/trk_top_%.lib: export VIEW_SPEF = $(abspath $(TOP_DIR)/9_extract_$*.spef)
+$(TOP_FINAL_DIR)/trk_top_%.lib: export PART_LIB = $(abspath $(TOP_PART_VIEW_DIR)/trk_part_$*.lib)
+$(TOP_FINAL_DIR)/trk_top_%.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/9_extract_%.spef \
+  $(TOP_PART_VIEW_DIR)/trk_part_%.lib $(TOP_DIR)/stamps/views.sum
+	@mkdir -p $(@D)
+	$(call layout_stage,flow/trk_top/views.tcl,$(TOP_DIR)/9_views_$*,$<)
+
+$(TOP_FINAL_DIR)/trk_top.lef: export VIEW_KIND := abstract
+$(TOP_FINAL_DIR)/trk_top.lef: $(TOP_DIR)/8_final.odb $(TOP_DIR)/stamps/views.sum
+	@mkdir -p $(@D)
+	$(call layout_stage,flow/trk_top/views.tcl,$(TOP_DIR)/9_views_abstract,$<)
+
+top-views: $(TOP_VIEWS)
+
 top-handoff: $(TOP_FINAL_DIR)/trk_top.def $(TOP_FINAL_DIR)/trk_top.v $(TOP_FINAL_DIR)/trk_top.gds \
-  $(TOP_DIR)/8_final.png
+  $(TOP_VIEWS) $(TOP_SPEFS) $(TOP_DIR)/8_final.png
 
 # sign-off of the top: slack and limits between layouts, then the whole run
 top-slack: top-handoff
@@ -103,6 +142,6 @@ top-signoff: top-handoff
 
 clean-top-back:
 	rm -rf $(TOP_BACK_STAGES:%=$(TOP_DIR)/%.*) $(TOP_BACK_STAGES:%=$(TOP_DIR)/stamps/%.sum) \
-	  $(TOP_FINAL_DIR)
+	  $(TOP_DIR)/stamps/views.sum $(TOP_DIR)/stamps/9_extract.sum $(TOP_SPEFS) $(TOP_FINAL_DIR)
 
 endif

@@ -9,33 +9,13 @@ set die_left [ord::dbu_to_microns [$die xMin]]
 set die_right [ord::dbu_to_microns [$die xMax]]
 set die_bottom [ord::dbu_to_microns [$die yMin]]
 
-# bits in order, bus by bus as the group lists them
-set ordered {}
-foreach {group buses} $pin_groups {
-  set bits {}
-  foreach bus $buses {
-    set ports [get_ports -quiet $bus]
-    if {[llength $ports] == 0} {
-      error "pin group $group: no port $bus"
-    }
-    set named {}
-    foreach port $ports {
-      set name [get_full_name $port]
-      set index 0
-      regexp {\[([0-9]+)\]$} $name -> index
-      lappend named [list $index $name]
-    }
-    foreach entry [lsort -integer -index 0 $named] {
-      lappend bits [lindex $entry 1]
-    }
-  }
-  lappend ordered $group $bits
-}
-
 # every port in exactly one group
 set placed {}
-foreach {group bits} $ordered {
+dict for {group bits} $pin_order {
   foreach bit $bits {
+    if {[$block findBTerm $bit] eq "NULL"} {
+      error "pin group $group: no port $bit"
+    }
     if {[dict exists $placed $bit]} {
       error "port $bit is in groups [dict get $placed $bit] and $group"
     }
@@ -53,7 +33,7 @@ foreach term [$block getBTerms] {
 }
 
 # south edge, centred, one pitch between bits and a gap between groups
-set span [expr {([dict size $placed] - 1) * $pin_pitch + ([llength $ordered] / 2 - 1) * $pin_group_gap}]
+set span [expr {([dict size $placed] - 1) * $pin_pitch + ([dict size $pin_order] - 1) * $pin_group_gap}]
 set x [expr {($die_left + $die_right - $span) / 2}]
 set track [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer] getPitchX]]
 set x [expr {round($x / $track) * $track}]
@@ -61,7 +41,7 @@ if {$x < $die_left + 10.0} {
   error [format "pins need %.1f um, the south edge has %.1f um" $span [expr {$die_right - $die_left}]]
 }
 set y [expr {$die_bottom + [lindex $pin_size 1] / 2}]
-foreach {group bits} $ordered {
+dict for {group bits} $pin_order {
   set start $x
   foreach bit $bits {
     place_pin -pin_name $bit -layer $pin_layer -location [list $x $y] -pin_size $pin_size

@@ -19,21 +19,30 @@ set memory_halo 4.0
 set memory_orientations {lower MX upper R0}
 
 # pins
-# Groups run from west to east along the south edge. Scan and channel access
-# face the top's west side, the clock sits near the middle.
+# The south edge takes the groups of the pin order file from west to east.
+# Scan and channel access face the top's west side, the clock sits near the
+# middle. In the file a '#' line names a group and every other line one port.
 set pin_edge south
 set pin_layer Metal4
 set pin_pitch 1.44
 set pin_group_gap 12.0
 set pin_size {0.20 1.20}
-set pin_groups {
-  scan  {scan_en test_mode scan_in scan_out}
-  cfg   {cfg_valid cfg_ready cfg_op cfg_addr cfg_wdata cfg_rvalid cfg_rdata cfg_error}
-  prof  {prof_valid prof_addr prof_data}
-  clock {clk rst_n}
-  corr  {corr_valid corr_ready corr_data}
-  cmd   {cmd_valid cmd_ready cmd_data}
-  obs   {obs_valid obs_ready obs_addr obs_data}
+set pin_order {}
+set pin_order_file [open [file join [file dirname [info script]] pin_order.txt]]
+foreach line [split [read $pin_order_file] "\n"] {
+  set line [string trim $line]
+  if {[regexp {^#\s*(\S+)} $line -> pin_group]} {
+    dict set pin_order $pin_group {}
+  } elseif {$line ne ""} {
+    dict lappend pin_order $pin_group $line
+  }
+}
+close $pin_order_file
+
+# buses of each group, as the floorplan check reads them
+set pin_groups {}
+dict for {pin_group bits} $pin_order {
+  dict set pin_groups $pin_group [lsort -unique [lmap bit $bits {regsub {\[[0-9]+\]$} $bit {}}]]
 }
 
 # power grid
