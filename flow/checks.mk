@@ -17,9 +17,10 @@ MEMORY_MODELS = $(filter %/RM_IHPSG13_1P_512x64_c2_bm_bist.v %/RM_IHPSG13_1P_cor
   check-flat-timing check-flat-timing-placed check-flat-timing-bad \
   check-floorplan check-floorplan-part check-floorplan-top check-floorplan-bad
 
-checks: check-reset check-scan check-utilization check-currents check-tm2 check-flat-timing check-floorplan
+checks: check-reset check-scan check-utilization check-currents check-tm2 check-flat-timing check-floorplan \
+  check-boundary check-views
 checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-currents-bad check-tm2-bad \
-  check-flat-timing-bad check-floorplan-bad
+  check-flat-timing-bad check-floorplan-bad check-boundary-bad check-views-bad
 
 # $(call file_list,LIST,FILES)
 define file_list
