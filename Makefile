@@ -84,6 +84,7 @@ include flow/trk_part_back.mk
 include flow/trk_top_back.mk
 include flow/checks.mk
 include flow/boundary.mk
+include flow/handoff_sdc.mk
 
 # what CI runs on every landing
 ci-flow: synth mem-inventory part-place part-equivalence part-inventory part-check

@@ -18,9 +18,10 @@ MEMORY_MODELS = $(filter %/RM_IHPSG13_1P_512x64_c2_bm_bist.v %/RM_IHPSG13_1P_cor
   check-floorplan check-floorplan-part check-floorplan-top check-floorplan-bad
 
 checks: check-reset check-scan check-utilization check-currents check-tm2 check-flat-timing check-floorplan \
-  check-boundary check-views
+  check-boundary check-views check-sdc check-gds
 checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-currents-bad check-tm2-bad \
-  check-flat-timing-bad check-floorplan-bad check-boundary-bad check-views-bad
+  check-flat-timing-bad check-floorplan-bad check-boundary-bad check-views-bad check-sdc-bad \
+  gds-merge-bad
 
 # $(call file_list,LIST,FILES)
 define file_list
