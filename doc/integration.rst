@@ -57,6 +57,12 @@ clock's latency inside the block, whereas its constraints bound them by set_max_
 latency. For flat timing, the top's SPEF is
 read together with the partition's SPEF of the same corner at each instance path, u_part0 to u_part3.
 
+The delivered SDC files are written from the final database of each level after its source
+constraints have been read with the clock tree built. Each port's input or output delay therefore
+counts from a named reference register's clock pin, in plain SDC commands that need nothing from the
+project's or the machine's environment. The reasons for the case analysis and the exceptions are
+given in the source constraints (constraints/ in the project), not in the delivered files.
+
 Clocks and resets
 -----------------
 
@@ -75,15 +81,23 @@ Clocks and resets
      - 50 MHz, asynchronous to clk, 25 MHz in scan shift
    * - rst_n
      - chip reset controller
-     - active low, asynchronous assertion, at least the minimum length of the specification
+     - active low, asynchronous assertion, at least 60 ns (three pclk periods)
    * - presetn
      - APB reset
-     - active low, asynchronous assertion, at least the minimum length of the specification
+     - active low, asynchronous assertion, at least 40 ns (two pclk periods)
 
 Either reset can be asserted alone. Deassertion may be asynchronous, since both are synchronized inside
 trk_top. The correlator bank's interface and the fabric's AXI4 master must be reset together with
 rst_n, because a reset abandons a command in flight and an AXI4 burst in progress. The insertion delay
 of clk inside trk_top is given by its Liberty view.
+
+pclk is asynchronous to clk, and no path between the two clocks needs a relation from the chip. The
+crossings are inside trk_top: the APB bridge's four-phase request and acknowledge, the clk side's busy
+level and the data that the handshake holds stable, the clk reset state into pclk, and the two reset
+synchronizers. Each synchronized signal passes two flops of its receiving clock, and every path between
+the clocks is bounded to one clk period without clock latency, with no hold check. Every port belongs
+to one clock, the APB ports to pclk and all others to clk, so the chip needs no exception between the
+clocks at trk_top's pins.
 
 Pins
 ----
@@ -91,19 +105,39 @@ Pins
 With the partition outline fixed from the first full pass, trk_top is 4,138.56 x 2,586.60 um, and the
 outline follows the partition's when that changes. Every correlation, command and AXI4 pin is on the
 south edge, in the order of the correlator bank's and the fabric's own pin lists, with clk and rst_n
-between the correlator group and the AXI4 group. The order is kept in the project's pin order file for trk_top. The APB pins, meas_strobe, pclk, presetn and
-the scan pins are on the west edge. The correlator bank abuts the south edge, so its ports have 3.1 ns of
-the clk period outside trk_top, and the AXI4 and strobe ports 4.2 ns.
+between the correlator group and the AXI4 group. The order is kept in the project's pin order file for
+trk_top, which is delivered with the views. The correlator bank's and the fabric's own pin lists were
+not available, so this order is the project's assumption, and a change of it moves only the top's pins.
+The APB pins, meas_strobe, pclk, presetn and the scan pins are on the west edge. The correlator bank
+abuts the south edge, so its ports have 3.1 ns of the clk period outside trk_top, and the AXI4 and
+strobe ports 4.2 ns.
+
+The south pins are on Metal4 at a 4.8 um pitch and the west pins on Metal5 at a 2.52 um pitch. A margin
+of 45.12 um at the sides and 45.36 um at the ends lies between the die edge and the core, and holds
+only pin wires.
+
+Keep-outs
+---------
+
+The LEF abstract closes every layer from Metal1 to TopMetal2 over the whole outline, and the layout
+uses them all: the partitions' and the top's signals on Metal2 to TopMetal1, the grid on Metal1,
+Metal5, TopMetal1 and TopMetal2. Chip integration can therefore route nothing over trk_top. Signals
+reach it only at its pins, and supply only at the ends of its TopMetal2 straps.
 
 Power
 -----
 
 trk_top has one supply, VDD, and one ground, VSS, at 1.2 V nominal and 1.08 V at the slow corner. The
-SRAMs' array supply is joined to VDD inside. The supply pins are the top's horizontal TopMetal2 straps,
-4.8 um wide at a 60 um pitch, which run across the whole block and end at its east and west edges,
-where the chip's grid joins them. The static drop from these pins to every cell is held within 3% of
-the supply per rail, 1.5% in the top's grid and 1.5% in each partition's. The chip's own drop to the
-pins comes on top of that. The block's average current at 115 MHz is estimated at 51 mA.
+SRAMs' array supply is joined to VDD inside. The top's grid uses TopMetal1 and TopMetal2 above the
+cells' Metal1 rails, and each partition's grid Metal5 and TopMetal1, which the top's TopMetal2 straps
+join from above. The supply pins are the top's horizontal TopMetal2 straps, 4.8 um wide at a 60 um
+pitch, which run across the whole block and end at its east and west edges, where the chip's grid joins
+them.
+
+The static drop limit of 3% of the supply per rail is shared between the levels: trk_top uses 1.5% in
+its own grid, and each partition 1.5% in its grid. The chip's drop to the pins is not part of these
+figures and must be held within the rest of the chip's own budget. The block's average current at 115
+MHz is estimated at 51 mA.
 
 Scan and modes
 --------------
@@ -131,6 +165,14 @@ Each chain belongs to one clock domain and one level.
 
 The SRAMs have no scan, and their BIST ports are tied off. The chain order of each level is written by
 the flow next to its netlist and is used by the scan shift simulation.
+
+Fill and density
+----------------
+
+trk_top carries filler cells in every free site of its rows and its partitions' rows, but no metal or
+active fill. Fill and the density rules are left to chip integration, and the block's own density was
+not checked. The top's DRC is run on the kit's main rules, as for a release of this size. The
+partitions also pass the kit's extra rules.
 
 Correlation order
 -----------------
@@ -182,5 +224,14 @@ Known limits
   an update can return the word before or after that update.
 * The state memories and observation buffers are not cleared by a reset.
 * The AXI4 port does not check 4 KB boundaries. Beat addresses at or above 0x2000 return SLVERR.
-* Power and static drop are estimates from the slow Liberty until sign-off measures them on the routed
-  design with the workload's activity.
+* The current of 51 mA is an estimate from the slow Liberty. Sign-off measures the static drop on the
+  routed grid of each level with the activity of the workload run.
+
+What was not checked
+--------------------
+
+* Metal and active fill, and the density rules, at either level.
+* The top's DRC with the kit's extra rules (the partitions pass them).
+* The south pin order against the correlator bank's and the fabric's pin lists, which were not
+  available.
+* The chip's own supply drop to trk_top's TopMetal2 straps.
