@@ -225,3 +225,39 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
        first full pass's routed area, 980.16 x 1,753.92 um, and the top's outline follows the partition's
        abstract.
      - synthesis cell count reports, floorplan check (scripts/check_floorplan.tcl)
+
+Surviving mutants
+-----------------
+
+Four mutants of the top's sign-off draw survive every bench run, against a bar of 26 caught out of 30.
+Each changes internal logic only in states or cycles that no port can show, so no test at the top's
+ports can catch it. The numbers are those of the draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - reason no port differs
+   * - 8
+     - A_REN of u_part3's bank 1 macro stuck at 1
+     - A write with A_REN high also writes the word through to A_DOUT. Every reader registers rdata at
+       the edge after its own read (*Carrier tracking array specification*, section Memories), and a
+       write changes A_DOUT only at a later edge, so the written-through word is never registered.
+   * - 15
+     - hold term of cfg_valid[2] in trk_chan_access stuck at 0
+     - cfg_valid to partition 2 then lasts one cycle whatever cfg_ready is. The top offers one operation
+       at a time, and a partition always accepts it in the first cycle of cfg_valid (*Interface
+       specification*, section Partition ports), so the hold term is 0 in every reachable state.
+   * - 20
+     - bit 2 of read_pointer stuck at 0 in the increment of u_part2's observation queue
+     - With LANES = 2 the queue's array has five entries, so read_pointer counts from 0 to 4 and wraps
+       to 0 at 4. Bit 2 is set only at 4, where the increment is not used. With LANES = 3 the array has
+       seven entries and the change would be visible.
+   * - 27
+     - bit 1 of slot inverted in the fire compare of OP_PHASE_I in u_part1's filter
+     - OP_PHASE_I then runs on the adder at offset 35 instead of 33. Its operands in stage 1 are written
+       by offset 32 and held until the wrap at offset 63, no other adder operation falls on slot 3, and
+       the phase that it writes is first read at offset 54 (*Filter numerics*, section Update
+       schedule). Every value that leaves the filter is the same.

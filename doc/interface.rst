@@ -741,7 +741,10 @@ from one profile.
 
 The top offers one channel operation at a time. It raises cfg_valid with cfg_op, cfg_addr and cfg_wdata
 and holds them until cfg_ready, and it raises cfg_valid again only after cfg_rvalid. The partition
-answers every accepted operation with one cfg_rvalid pulse.
+answers every accepted operation with one cfg_rvalid pulse. Its cfg_ready rises at the first clock edge
+after rst_n rises, falls in the cycle after an operation is accepted and rises again in the cycle of
+that operation's cfg_rvalid. An operation offered as above is therefore accepted in the first cycle of
+cfg_valid.
 
 .. list-table:: Partition channel operations
    :header-rows: 1
