@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan. They
 worked concrete cases through it and recomputed its budgets. Rows R1 to R11 are that review's findings,
 S1 to S3 come from a second reading of the fixed plan, N1 to N6 cover the items that the review did not
-reach, and P1 to P10 were found during the design. Each failing case is stated as it was found, against
+reach, P1 to P10 were found during the design, and C1 to C7 come from a reading of the first signed-off
+build (commit d3d1923). Each failing case is stated as it was found, against
 the plan of that time.
 
 The review recomputed these budgets and found them to hold: the SRAM read path (6.82 ns with derate,
@@ -225,6 +226,58 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
        first full pass's routed area, 980.16 x 1,753.92 um, and the top's outline follows the partition's
        abstract.
      - synthesis cell count reports, floorplan check (scripts/check_floorplan.tcl)
+   * - C1
+     - The partition's constraints load each output with 10 fF, while the routed top puts up to 211 fF
+       on them (cfg_rdata), so repair left sg13g2_buf_1 drivers on long top wires. The partition's
+       views were written from the nominal extraction, and on the ten worst boundary paths the slow
+       view read up to 0.31 ns more slack than flat timing on sign-off's extraction. The top's routing
+       repair kept 0.6 ns of setup in hand to cover it.
+     - moderate
+     - Each output leaves through a fixed sg13g2_buf_8 that repair keeps, each output group carries
+       the largest load of the routed top, each view reads the SPEF of its own corner, and the top's
+       margin is back to 0.1 ns.
+     - boundary check (check-boundary), sign-off slack of both levels
+   * - C2
+     - Sign-off read the flow platform's older standard-cell Liberty, while synthesis, layout, the
+       views and flat timing read the kit's released one, whose delays are longer (0.437 against
+       0.165 ns of slack on one partition path). Flat timing therefore looked like the tightest figure
+       of the design.
+     - moderate
+     - Sign-off names the kit's Liberty for every corner. The partition's routing repair keeps 0.4 ns
+       of setup in hand, the gap between its global routes and sign-off's slow corner.
+     - sign-off slack of both levels, flat timing check
+   * - C3
+     - The top's floorplan targets had no check of the project's own, and the partition's check ran
+       on the placed DEF only.
+     - minor
+     - A floorplan check of the routed top, and the partition's check on its routed DEF.
+     - floorplan checks (check-floorplan), each target failing once in check-floorplan-bad
+   * - C4
+     - The top had no LEF or Liberty view, each level one SPEF, and the partition's pin order lived
+       only in its settings.
+     - moderate
+     - An extraction stage writes SPEF at three corners, the top's views are written one corner a
+       session, and the partition's pins come from its own pin order file.
+     - view checks (check-views), make handoff
+   * - C5
+     - The delivered SDC sourced the sign-off command's own helper by an absolute path, so it did not
+       read outside this machine.
+     - moderate
+     - Each mode's SDC is written from the final database with every reference resolved to plain
+       commands.
+     - constraint check (check-sdc)
+   * - C6
+     - The top's GDS held the kit's cells and the SRAM twice, because the merge added the partition
+       GDS's copy to cells of the same name.
+     - minor
+     - The merge skips cells that are already defined, after comparing their layouts, and counts the
+       structure names that it writes.
+     - GDS structure check (check-gds, gds-merge-bad), sign-off LVS and DRC of the top
+   * - C7
+     - The specification still carried the first cell estimate by unit.
+     - minor
+     - The measured cells, flops and area of every unit at synthesis replace it.
+     - make unit-sizes, which fails unless the units sum to the netlist
 
 Surviving mutants
 -----------------
