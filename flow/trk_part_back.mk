@@ -73,15 +73,21 @@ $(PART_FINAL_DIR)/trk_part.gds: $(PART_FINAL_DIR)/trk_part.def flow/common/gds_m
 
 part-gds: $(PART_FINAL_DIR)/trk_part.gds
 
-# parasitics of each corner, from the final database
+# parasitics of each corner, from the routed DEF
 PART_CORNERS := slow typ fast
 PART_SPEFS := $(PART_CORNERS:%=$(PART_DIR)/9_extract_%.spef)
 
 $(PART_DIR)/stamps/9_extract.sum: flow/common/extract.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
-$(PART_SPEFS) &: $(PART_DIR)/8_final.odb $(PART_DIR)/stamps/9_extract.sum
-	$(call layout_stage,flow/common/extract.tcl,$(PART_DIR)/9_extract,$<)
+# OpenROAD's own extraction, as sign-off runs it: the router's differs from it
+# by up to 0.16 ns on a partition output path.
+$(PART_SPEFS) &: $(PART_DIR)/8_final.def $(PART_DIR)/stamps/9_extract.sum
+	@mkdir -p $(PART_DIR)/logs
+	DEF_FILE=$< STAGE_OUTPUT=$(PART_DIR)/9_extract EXTRACT_LEFS="$(MACRO_LEFS)" \
+	  timeout $(LAYOUT_WALL_S) openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) \
+	  -log $(PART_DIR)/logs/9_extract.log flow/common/extract.tcl > /dev/null \
+	  || (tail -20 $(PART_DIR)/logs/9_extract.log; false)
 
 part-extract: $(PART_SPEFS)
 

@@ -90,15 +90,21 @@ $(TOP_DIR)/8_final.png: $(TOP_DIR)/8_final.odb flow/common/picture.tcl
 
 top-back-picture: $(TOP_DIR)/8_final.png
 
-# parasitics of each corner, from the final database
+# parasitics of each corner, from the routed DEF
 TOP_CORNERS := slow typ fast
 TOP_SPEFS := $(TOP_CORNERS:%=$(TOP_DIR)/9_extract_%.spef)
 
 $(TOP_DIR)/stamps/9_extract.sum: flow/common/extract.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
-$(TOP_SPEFS) &: $(TOP_DIR)/8_final.odb $(TOP_DIR)/stamps/9_extract.sum
-	$(call layout_stage,flow/common/extract.tcl,$(TOP_DIR)/9_extract,$<)
+# OpenROAD's own extraction, as sign-off runs it: the router's differs from it
+# by up to 0.16 ns on a partition output path.
+$(TOP_SPEFS) &: $(TOP_DIR)/8_final.def $(TOP_PART_VIEW_DIR)/trk_part.lef $(TOP_DIR)/stamps/9_extract.sum
+	@mkdir -p $(TOP_DIR)/logs
+	DEF_FILE=$< STAGE_OUTPUT=$(TOP_DIR)/9_extract EXTRACT_LEFS="$(MACRO_LEFS) $(abspath $(TOP_PART_VIEW_DIR)/trk_part.lef)" \
+	  timeout $(LAYOUT_WALL_S) openroad -exit -no_init -no_splash -threads $(TOOL_THREADS) \
+	  -log $(TOP_DIR)/logs/9_extract.log flow/common/extract.tcl > /dev/null \
+	  || (tail -20 $(TOP_DIR)/logs/9_extract.log; false)
 
 top-extract: $(TOP_SPEFS)
 

@@ -1,7 +1,17 @@
-read_db $::env(STAGE_INPUT)
+# routed layout
+# Sign-off extracts with OpenROAD's own engine from the routed DEF. This stage
+# does the same, so that the timing views and the delivered SPEF carry the
+# parasitics that sign-off times.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(EXTRACT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
 
 # nominal extraction
 set base $::env(STAGE_OUTPUT)
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 write_spef $base.spef.part
 
