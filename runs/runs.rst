@@ -56,6 +56,17 @@ part release-1 signoff            a017676     sign-off         +0.344    0.000  
 top release-1 signoff             a017676     sign-off (fail)  --        --       --      0         --     380,280
 part release-2 signoff            d3d1923     sign-off         +0.344    0.000    +0.098  0         0      608,390
 top release-2 signoff             d3d1923     sign-off         +0.517    0.000    +0.074  0         0      380,403
+part-final-5, output buffers      b2473aa     fill, views      +0.188    0.000    +0.070  0         0      613,360
+signoff slack, kit Liberty        b2473aa     sign-off (fail)  -0.017    -0.017   --      0         0      613,360
+part-final-6, 0.4 ns margin       49a51bf     fill, views      +0.673    0.000    +0.069  0         0      616,771
+signoff slack, electrical         49a51bf     sign-off         +0.449    0.000    +0.073  0         0      616,771
+top-final-5                       49a51bf     fill             +0.844    0.000    +0.047  0         0      378,874
+top signoff slack, electrical     49a51bf     sign-off         +0.734    0.000    +0.052  0         0      378,874
+part record-3 signoff             93c7fd5     sign-off         +0.449    0.000    +0.073  0         0      616,771
+top record-3 signoff              93c7fd5     sign-off         +0.413    0.000    +0.050  0         0      382,711
+top signoff slack, OpenROAD RC    8b516cb     sign-off         +0.635    0.000    +0.067  0         0      375,782
+part record-4 signoff             75b58dd     sign-off         +0.449    0.000    +0.073  0         0      616,771
+top record-4 signoff              75b58dd     sign-off         +0.635    0.000    +0.067  0         0      375,782
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The back-end stage scripts were not yet committed at b592268; the rows from
@@ -65,6 +76,15 @@ before d93b8c9, and the rows from part-cts-4 on with the RTL of d93b8c9.
 
 The top's rows up to top signoff whole-1 ran its back-end stages from the
 working tree as well.
+
+From part-final-5 on, sign-off and the flow read the kit's released
+standard-cell Liberty, so sign-off's slack is lower than in the rows before
+for the same layout (the release layout of d3d1923 reads +0.165 ns setup on
+the partition with it). The rows from part-final-5 to top signoff slack,
+electrical at 49a51bf ran from a working copy with those commits' stage
+scripts. The record rows are whole sign-off runs with --record in fresh
+build folders (build/rel3, build/rel4); record-3's project checks failed on
+the boundary check, which the extraction change of 8b516cb mended.
 Their area is the top's own standard cells, without the partitions and the
 four memory banks, and the placement rows give hold at the slow corner. From
 top-place-2 on, the top is built on the partition's lower outline, and from
@@ -89,3 +109,6 @@ Records
   and the setup margin at the partition boundary.
 * `top_signoff.rst`: the whole sign-off runs of the top, all stopped before a
   verdict, and the checks that passed in them.
+* `boundary_timing.rst`: the partition's output loads and buffers, a timing
+  view for each corner, the extraction that sign-off reads, the kit's
+  Liberty in sign-off, and the boundary paths before and after.
