@@ -57,7 +57,7 @@ top release-1 signoff             a017676     sign-off (fail)  --        --     
 part release-2 signoff            d3d1923     sign-off         +0.344    0.000    +0.098  0         0      608,390
 top release-2 signoff             d3d1923     sign-off         +0.517    0.000    +0.074  0         0      380,403
 part-final-5, output buffers      b2473aa     fill, views      +0.188    0.000    +0.070  0         0      613,360
-signoff slack, kit Liberty        b2473aa     sign-off (fail)  -0.017    -0.017   --      0         0      613,360
+signoff slack, kit Liberty        730808d     sign-off (fail)  -0.017    -0.017   --      0         0      613,360
 part-final-6, 0.4 ns margin       49a51bf     fill, views      +0.673    0.000    +0.069  0         0      616,771
 signoff slack, electrical         49a51bf     sign-off         +0.449    0.000    +0.073  0         0      616,771
 top-final-5                       49a51bf     fill             +0.844    0.000    +0.047  0         0      378,874
