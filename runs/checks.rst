@@ -1,10 +1,12 @@
 Project checks on the release build
 ===================================
 
-``make checks`` ran on the release build of commit d3d1923 (build/rel2), after both whole sign-off
-runs, so the grid-current check read sign-off's own current files and flat timing its extracted
-parasitics. Each check also has a target that shows it failing on a planted fault (``make
-checks-bad``); those were run while the scripts were written, not on this build.
+``make checks`` ran on the release build of commit bd58b43 (build/rel5), after both whole sign-off
+runs, so the grid-current check read sign-off's own current files, and flat timing and the boundary
+check its extracted parasitics. It passed the same way on the record build of 75b58dd (build/rel4).
+``make checks-bad``, which plants a fault for each check and requires each to fail on its own line,
+ran on a build of the extraction change 8b516cb (build/lead3): all 28 planted faults were caught. It
+was not run on the release build.
 
 .. list-table::
    :header-rows: 1
@@ -24,28 +26,50 @@ checks-bad``); those were run while the scripts were written, not on this build.
      - 32 chains, 22,447 flops, longest 798
    * - partition utilization, routed
      - PASS
-     - 52.85% against 51.5% to 54.5%
+     - 53.34% against 51.5% to 54.5%
    * - grid currents, partition
      - PASS
-     - worst 19.9% of the DC limit (Metal1)
+     - worst 22.0% of the DC limit (Metal1)
    * - grid currents, top
      - PASS
-     - worst 22.4% of the DC limit (Metal1)
+     - worst 21.4% of the DC limit (Metal1)
    * - TopMetal2 spacing (TM2.bR), top GDS
      - PASS
      - widest TopMetal2 line 4.80 um, so the rule never applies
    * - flat timing, func, between registers
      - PASS
-     - slow setup +0.163 ns, fast hold +0.053 ns
+     - slow setup +0.449 ns, fast hold +0.073 ns
    * - flat timing, shift, between registers
      - PASS
-     - slow setup +31.468 ns, fast hold +0.053 ns
+     - slow setup +31.754 ns, fast hold +0.073 ns
+   * - floorplan, routed partition
+     - PASS
+     - 31 items, among them 400 pins on the south edge and signals on Metal2 to Metal5 only
+   * - floorplan, routed top
+     - PASS
+     - 17 items: 1.600:1 outline, channels of 29.76 um, 242 south pins in file order, 150 west pins,
+       signals on Metal2 to TopMetal1, straps on TopMetal1 and TopMetal2, memory banks in place
+   * - boundary paths, view against flat
+     - PASS
+     - largest difference -0.010 ns at the slow corner and +0.001 ns at the fast one, within 0.1 ns
+   * - top LEF read back
+     - PASS
+     - die size, 394 pins on their edges and layers, Metal1 to TopMetal2 closed over the outline
+   * - top Liberty against the routed top
+     - PASS
+     - 772 port figures at the slow and at the fast corner, each within 20 ps
+   * - delivered SDC
+     - PASS
+     - 1,600 port slacks per partition mode and 1,564 per top mode equal to the flow's within 1 ps
+   * - GDS structures
+     - PASS
+     - 217 structures in the partition's GDS and 236 in the top's, each defined once
 
-Flat timing is tighter than either level alone. Its worst setup path runs from a partition's cfg_rdata
-output to the top's channel access sum, about 2.5 mm of wire that the partition's Liberty view sees
-only as a load. The top's ports are printed separately and do not decide the verdict, because the port
-budgets count from the mean clock arrival of the top's own registers while the flat mean also holds
-the partitions' registers. With the ports, fast hold reads +0.004 ns.
+Flat timing between registers now reads the same worst setup slack as the partition's own sign-off
+(+0.449 ns), since the flow, the views and sign-off read the same Liberty and the partition's outputs
+are buffered for the top's load (boundary_timing.rst). The top's ports are printed by flat timing and
+do not decide its verdict, because the port budgets count from the mean clock arrival of the top's own
+registers while the flat mean also holds the partitions' registers.
 
 The memory inventory of the final netlists gives twelve RM_IHPSG13_1P_512x64_c2_bm_bist (two in each
 partition, four in the top's own netlist) and no 1024x64.

@@ -67,6 +67,8 @@ top record-3 signoff              93c7fd5     sign-off         +0.413    0.000  
 top signoff slack, OpenROAD RC    8b516cb     sign-off         +0.635    0.000    +0.067  0         0      375,782
 part record-4 signoff             75b58dd     sign-off         +0.449    0.000    +0.073  0         0      616,771
 top record-4 signoff              75b58dd     sign-off         +0.635    0.000    +0.067  0         0      375,782
+part release-1.0 signoff          bd58b43     sign-off         +0.449    0.000    +0.073  0         0      616,771
+top release-1.0 signoff           bd58b43     sign-off         +0.635    0.000    +0.067  0         0      375,782
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The back-end stage scripts were not yet committed at b592268; the rows from
@@ -84,7 +86,8 @@ the partition with it). The rows from part-final-5 to top signoff slack,
 electrical at 49a51bf ran from a working copy with those commits' stage
 scripts. The record rows are whole sign-off runs with --record in fresh
 build folders (build/rel3, build/rel4); record-3's project checks failed on
-the boundary check, which the extraction change of 8b516cb mended.
+the boundary check, which the extraction change of 8b516cb mended. The
+release rows are the whole runs under --release in build/rel5.
 Their area is the top's own standard cells, without the partitions and the
 four memory banks, and the placement rows give hold at the slow corner. From
 top-place-2 on, the top is built on the partition's lower outline, and from
@@ -109,6 +112,8 @@ Records
   and the setup margin at the partition boundary.
 * `top_signoff.rst`: the whole sign-off runs of the top, all stopped before a
   verdict, and the checks that passed in them.
+* `release_1_0.rst`: the record and release runs of release 1.0, their
+  verdicts and what the release bars leave out.
 * `boundary_timing.rst`: the partition's output loads and buffers, a timing
   view for each corner, the extraction that sign-off reads, the kit's
   Liberty in sign-off, and the boundary paths before and after.
