@@ -4,9 +4,9 @@ Project checks on the release build
 ``make checks`` ran on the release build of commit bd58b43 (build/rel5), after both whole sign-off
 runs, so the grid-current check read sign-off's own current files, and flat timing and the boundary
 check its extracted parasitics. It passed the same way on the record build of 75b58dd (build/rel4).
-``make checks-bad``, which plants a fault for each check and requires each to fail on its own line,
-ran on a build of the extraction change 8b516cb (build/lead3): all 28 planted faults were caught. It
-was not run on the release build.
+``make checks-bad``, which plants faults for each check and requires each to fail on its own line, ran
+on the release build afterwards: all 27 planted faults were caught (eleven of them in the top's
+floorplan, three in the delivered SDC, two in the top's LEF).
 
 .. list-table::
    :header-rows: 1
