@@ -171,8 +171,7 @@ Fill and density
 
 trk_top carries filler cells in every free site of its rows and its partitions' rows, but no metal or
 active fill. Fill and the density rules are left to chip integration, and the block's own density was
-not checked. The top's DRC is run on the kit's main rules, as for a release of this size. The
-partitions also pass the kit's extra rules.
+not checked. Both levels pass the kit's DRC rules, the main and the extra ones, without density.
 
 Correlation order
 -----------------
@@ -231,7 +230,6 @@ What was not checked
 --------------------
 
 * Metal and active fill, and the density rules, at either level.
-* The top's DRC with the kit's extra rules (the partitions pass them).
 * The south pin order against the correlator bank's and the fabric's pin lists, which were not
   available.
 * The chip's own supply drop to trk_top's TopMetal2 straps.

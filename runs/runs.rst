@@ -69,6 +69,7 @@ part record-4 signoff             75b58dd     sign-off         +0.449    0.000  
 top record-4 signoff              75b58dd     sign-off         +0.635    0.000    +0.067  0         0      375,782
 part release-1.0 signoff          bd58b43     sign-off         +0.449    0.000    +0.073  0         0      616,771
 top release-1.0 signoff           bd58b43     sign-off         +0.635    0.000    +0.067  0         0      375,782
+top DRC, extra rules              bd58b43     sign-off (drc)   --        --       --      --        0      375,782
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The back-end stage scripts were not yet committed at b592268; the rows from
