@@ -109,6 +109,7 @@ ci-signoff:
 ci: ci-signoff ci-flow part-early top-early
 
 include flow/handoff.mk
+include flow/eco.mk
 
 # every level from its sources to GDS, the whole sign-off run of each, then the project's own checks
 signoff:
