@@ -224,8 +224,11 @@ Known limits
 * A refused bulk initialization can have initialized the partitions that accepted it.
 * STATUS bit 2 is set only during a bulk initialization, which keeps the APB port busy, so a single APB
   master reads it as 0.
-* The channel enables cannot be read back. A channel's state can be read at any time, but a read during
-  an update can return the word before or after that update.
+* Release 1.1 cannot read the channel enables back. From release 1.2 the channel status operation
+  returns a channel's enable and whether a correlation for it is queued or in flight. It shows one
+  cycle's state, so a correlation still in the router or arriving later is not seen unless software has
+  stopped the correlations. A channel's state can be read at any time, but a read during an update can
+  return the word before or after that update.
 * The state memories and observation buffers are not cleared by a reset.
 * The AXI4 port does not check 4 KB boundaries. Beat addresses at or above 0x2000 return SLVERR.
 * The current of 51 mA is an estimate from the slow Liberty. Sign-off measures the static drop on the

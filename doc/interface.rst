@@ -363,7 +363,7 @@ An access completes with apb_pslverr high and has no effect in these cases:
 
 * the address is not in the register map, or apb_paddr[1:0] is not 0
 * a write to a read-only register
-* a CHAN_CMD operation that a partition refuses, or an operation code above 4
+* a CHAN_CMD operation that a partition refuses, or an operation code of 5 or 7
 * the clk domain is in reset (see Resets)
 
 A read of a write-only register returns 0 without an error.
@@ -424,7 +424,8 @@ Register map
      - CHAN_RDATA_LO
      - RO
      - 0
-     - bits [31:0] of the last channel read or bulk initialization result (see Channel operations)
+     - bits [31:0] of the last channel read, channel status or bulk initialization result (see Channel
+       operations)
    * - 0x034
      - CHAN_RDATA_HI
      - RO
@@ -492,16 +493,53 @@ reports a refusal.
      - in every partition, each disabled channel receives the default state in words 0 to 6 and
        CHAN_WDATA in word 7, and CHAN_RDATA receives the number of channels written
      - any partition has a correlation queued or in flight
+   * - 6
+     - channel status
+     - CHAN_RDATA receives the channel's status word (see below)
+     - never
 
 A successful read loads the word into CHAN_RDATA_HI and CHAN_RDATA_LO. A bulk initialization loads
 CHAN_RDATA_LO with the number of channels written in all partitions, also when it is refused, and
-clears CHAN_RDATA_HI. Other operations and a refused read leave CHAN_RDATA unchanged.
+clears CHAN_RDATA_HI. A channel status operation loads CHAN_RDATA_LO with the status word and clears
+CHAN_RDATA_HI. Other operations and a refused read leave CHAN_RDATA unchanged. CHAN_ADDR[18:16] is
+ignored by the enable, disable and channel status operations.
+
+.. list-table:: Channel status word
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - bit
+     - name
+     - set when
+   * - 0
+     - enabled
+     - the channel is enabled
+   * - 1
+     - queued
+     - a correlation for the channel waits in its partition's queue
+   * - 2
+     - in flight
+     - an update of the channel has been issued and has not yet written its state back
+   * - 31:3
+     - 
+     - always 0
+
+Bits 1 and 2 are exactly the conditions that refuse a write to the channel, besides the enable. The
+partition takes all three bits in one clk cycle, the one in which it would decide a write's refusal.
+A correlation that reaches the partition's queue at the clock edge that ends this cycle is not yet
+seen as queued. An update that is issued at that edge is seen as queued, and one that writes its state
+back at that edge is still seen in flight, so a correlation that is being issued is never missed. A
+correlation that the top has accepted on corr_valid but that has not yet reached its partition (see
+Correlation input) is not counted. A status of 0 therefore means that a write to the channel would not
+have been refused in that cycle, and a later correlation can still arrive unless software has
+stopped them. Operation 6 exists from release 1.2 on. Release 1.1 refuses it, as it refuses 5 and 7.
 
 The default state is that of *Filter numerics*, section Default state. A channel's word 7 holds its
 amplitude estimate and its noise-profile index, and it must be written before the channel is enabled.
-The enables are cleared by rst_n and cannot be read back. A channel read may take place at any time, also
-while the channel is being updated. It returns the whole word as it is stored in that cycle, before or
-after the update's write of that word. The order between the read and the update's write is free.
+The enables are cleared by rst_n and are read back by the channel status operation. A channel read may
+take place at any time, also while the channel is being updated. It returns the whole word as it is
+stored in that cycle, before or after the update's write of that word. The order between the read and
+the update's write is free.
 
 Bulk initialization is sent to all four partitions, and each refuses or accepts it on its own state. When
 one partition refuses, the access completes with apb_pslverr, but the partitions that accepted have
@@ -545,6 +583,9 @@ Requests that meet
      - The order is free. The word before or after the update's write is returned.
    * - APB channel write or bulk initialization against a queued or in-flight correlation
      - Refused with apb_pslverr and no effect.
+   * - APB channel status while a correlation for the channel arrives, issues or writes back
+     - The status of the partition's check cycle. An arrival at the edge that ends it is not seen, and
+       an issue or write-back at that edge still shows the correlation as queued or in flight.
    * - shadow profile write during an update
      - No effect on any update.
    * - profile commit during an update
@@ -780,12 +821,18 @@ cfg_valid.
      - status
      - cfg_rdata is the status word
      - never
-   * - 6, 7
+   * - 6
+     - channel status
+     - cfg_rdata[2:0] is the channel status word of Channel operations (in flight, queued, enabled), taken
+       in the cycle after the operation is accepted, and cfg_rdata[63:3] is 0
+     - never
+   * - 7
      - none
      - cfg_rdata is 0
      - always
 
-The word field of cfg_addr is ignored by operations 2 to 5, and the channel field by operations 4 and 5.
+The word field of cfg_addr is ignored by operations 2 to 6, and the channel field by operations 4 and 5.
+Operation 6 exists from release 1.2 on, and release 1.1 refuses it like operation 7.
 A refused operation returns cfg_rdata 0.
 
 .. list-table:: Status word
