@@ -392,9 +392,13 @@ against the unmutated RTL, beside a control change that the same runs catch.
        its table, and t = 2 − m·y\ :sub:`0` then lies between 4,162,049 and 4,227,072 (about 1.0 in
        Q1.22) for every mantissa, far from either limit. t saturates only for S ≤ 0, where the seed is 0
        and y = y\ :sub:`0`·t is 0 whatever t holds (*Filter numerics*, section Limits and defined
-       results). The zero_gain run, in which P00 is 0 or negative and the profile is all zero, takes
-       the changed branch six times in each partition with no port difference. A seed of 2\ :sup:`15`
-       for S ≤ 0 in place of 0 fails zero_gain with 20 errors.
+       results). ``make survivors`` (harness tests/survivors/trk_part_lockstep.sv) runs the eleven
+       bench runs with a mutant copy bound beside each of the four partitions on the same inputs, and no
+       output differs from the unmutated partition's at any of the 253,413 rising edges of these runs.
+       Only zero_gain, in which P00 is 0 or negative and the profile is all zero, takes the changed
+       branch, six times in each partition. With bit 15 inverted in every OP_T_Q write of t the outputs
+       differ in every run but zero_gain, and with a seed of 2\ :sup:`15` for S ≤ 0 in place of 0 they
+       differ in zero_gain.
    * - 24
      - clock of the gate of u_obs_fifo's entry 4 inverted
      - Entry 4 then loads push_data at the falling edge of the cycle that writes it, half a cycle early.
@@ -402,6 +406,10 @@ against the unmutated RTL, beside a control change that the same runs catch.
        part_ready flop, so both hold their final values at the falling edge. Entry 4 is never read at
        the edge that ends its write, because the credits keep the array from being full while a beat
        is pushed (*Carrier tracking array specification*, section Command and observation queues).
-       Entry 4 never written fails ten of the eleven runs. The mutant fails the same ten only when
-       part_ready holds its complement until the falling edge of each cycle, and the partition's input
-       delay of 40% of the period (section Clocks) settles every input before that edge.
+       The partition's input delay of 40% of the period (*Carrier tracking array specification*,
+       section Clocks) settles every input before the falling edge. In ``make survivors`` (harness
+       tests/survivors/trk_part_lockstep.sv) entry 4 of the mutant copies loads 893 times over the
+       eleven bench runs, and no output of the four partitions differs from the unmutated RTL at any of
+       the 253,413 rising edges. The outputs differ in all eleven runs when entry 4 is never written,
+       and also when the same inversion is placed at the gate of the FIFO's output register, which then
+       loads half a cycle early.
