@@ -6,8 +6,11 @@ worked concrete cases through it and recomputed its budgets. Rows R1 to R11 are 
 S1 to S3 come from a second reading of the fixed plan, N1 to N6 cover the items that the review did not
 reach, P1 to P10 were found during the design, C1 to C7 come from a reading of the first signed-off
 build (commit d3d1923), and F1 to F8 from a review of release 1.1's floorplan, whose reader had only the
-requirements and the changed section Floorplan of the specification. Each failing case is stated as it was found, against
-the plan of that time.
+requirements and the changed section Floorplan of the specification. E1 to E12 come from a review of
+release 1.2's channel status operation, whose reader had only the requirements and the changed sections
+APB3 port, Requests that meet and the partition's channel operations of the interface specification,
+and E13 was found while the testbench run for that operation was written. Each failing case is stated
+as it was found, against the plan or specification of that time.
 
 The review recomputed these budgets and found them to hold: the SRAM read path (6.82 ns with derate,
 about 0.8 ns left with an early SRAM clock), the 24x24 multiplier stage (about 4.6 ns), the ascending
@@ -336,6 +339,103 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
      - minor
      - Both cite a title and section.
      - none needed (text)
+   * - E1
+     - A bulk initialization refused by one partition while the others accept it: the error list and
+       the table of requests that meet said "refused with apb_pslverr and no effect", while Channel
+       operations says that the accepting partitions initialize their channels and CHAN_RDATA_LO
+       takes their count.
+     - serious
+     - The error list names the refused bulk initialization as the exception, and the table gives it
+       a row of its own with the partial effect. The behaviour is unchanged.
+     - bench run apb (partition 0 refuses, the others accept and report their count)
+   * - E2
+     - Op 6 accepted in cycle A while an update holds the state memory: the status could be read as
+       taken in A+1 or in the first free memory cycle, and the cycle of a write's refusal was not given,
+       so a bench could not predict bits 1 and 2.
+     - moderate
+     - Both are taken in the cycle after acceptance, without waiting for a memory cycle, in all three
+       sections.
+     - bench run chan_status (queued and in-flight reads timed against issue and write-back)
+   * - E3
+     - An update's write-back spans several memory cycles, so "has not yet written its state back"
+       had no single edge, and a write decided between the first and the last word could be read as
+       allowed.
+     - moderate
+     - An update is in flight until the last word of its write-back is written, and one whose last
+       word is written at the status cycle's edge still reads as in flight.
+     - bench runs same_channel and chan_status
+   * - E4
+     - rst_n falling while a channel operation crosses back to pclk: the reader asked whether the
+       access completes, and what a write already made means.
+     - minor
+     - None needed. The specification, section Resets (rst_n alone), already answers it: the access
+       completes with apb_pslverr unless the clk side finished it, the register file and enables are
+       cleared, and each channel must be initialized again.
+     - bench runs reset_clk, reset_both, chan_status (op 6 in the first cycle after rst_n)
+   * - E5
+     - presetn alone during an op 6 whose request has reached clk, then a new access: the reader asked
+       whether the stale answer can complete it.
+     - minor
+     - None needed. Section Resets (presetn alone) states that the started operation runs to the end
+       and that the next access waits for it and is not answered with its result.
+     - bench runs reset_apb, chan_status (op 6 queued during presetn)
+   * - E6
+     - A correlation for a disabled channel dropped at the edge that ends the status cycle was not
+       covered, since the text named arrival, issue and write-back only.
+     - minor
+     - A correlation issued or dropped at that edge still reads as queued, and a dropped one is never
+       in flight.
+     - bench run chan_status (queued reads with the channel disabled)
+   * - E7
+     - Software disables a channel, reads status 0 and writes the channel three APB accesses later,
+       while the correlator still sends correlations for it, so the write is refused.
+     - moderate
+     - The specification says that a disable does not stop correlations, that a write after status 0
+       can still be refused and is repeated, and that no bound holds while cmd_ready is low.
+     - none needed (text)
+   * - E8
+     - A refused op 6 (release 1.1, or clk domain in reset) left the CHAN_RDATA rule unconditional, so a
+       driver could take stale bits as the status. Software also cannot tell release 1.1 from 1.2 by
+       the ID register.
+     - minor
+     - Only an op 6 that completes without apb_pslverr loads CHAN_RDATA. The ID register is unchanged,
+       because the ECO changes no register beyond the operation, and software tells the releases apart
+       by the refusal of op 6.
+     - bench run chan_status (CHAN_RDATA unchanged after refused ops 5 and 7)
+   * - E9
+     - The register section and the partition section disagreed on which CHAN_ADDR fields each
+       operation ignores.
+     - minor
+     - Both now say that bulk initialization ignores CHAN_ADDR and that ops 2, 3 and 6 ignore its word
+       field.
+     - bench run chan_status (op 6 with a non-zero word field)
+   * - E10
+     - cfg_ready falls in the cycle after acceptance and rises with cfg_rvalid, so an answer in that
+       same cycle would need it both low and high.
+     - minor
+     - cfg_rvalid comes no earlier than the second cycle after acceptance.
+     - partition assertions (reply while an operation is open), all bench runs
+   * - E11
+     - The first operation after rst_n, offered before cfg_ready first rises, is not accepted in the
+       first cycle of cfg_valid as the text claimed.
+     - minor
+     - The text says that an operation is accepted in the first cycle of cfg_valid in which cfg_ready is
+       high.
+     - bench runs reset_clk, chan_status
+   * - E12
+     - The partition table listed the status bits as "(in flight, queued, enabled)", which reads as bit
+       0 in flight.
+     - minor
+     - The bits are named one by one: cfg_rdata[2] in flight, [1] queued, [0] enabled.
+     - bench run chan_status
+   * - E13
+     - A correlation for a disabled channel that waits behind its channel's own update in flight: the
+       RTL drops it at once and op 6 reads in flight only, while Correlation input could be read as
+       making it wait for the write-back.
+     - minor
+     - Correlation input says that a disabled channel's correlation is dropped in its first cycle at
+       the head of the queue and does not wait for a write-back. The RTL is unchanged.
+     - bench run chan_status (left out of its checks until the text was fixed, now read as in flight)
 
 Surviving mutants
 -----------------

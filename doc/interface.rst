@@ -238,13 +238,15 @@ falls and correlations for the other partitions wait behind it. When the target 
 correlation reaches its partition 2 cycles after the top accepts it.
 
 A correlation for an enabled channel produces one update, one NCO command and one observation pair. A
-correlation for a disabled channel is accepted and dropped at the point where its update would be
-issued. It produces no command and no observation, and it adds one to its partition's drop counter.
-Whether a channel is enabled is decided in the cycle of issue, not on arrival.
+correlation for a disabled channel is accepted and dropped in the first cycle in which it is at the
+head of its partition's queue. It produces no command and no observation, and it adds one to its
+partition's drop counter. Whether a channel is enabled is decided at the head of the queue, not on
+arrival.
 
-Correlations for one channel are served in the order of arrival. A correlation that arrives while the
-previous update of its channel has not yet written its state back waits at the head of its partition's
-queue until the write-back, and then uses the new state. The queue behind it waits too.
+Correlations for one channel are served in the order of arrival. A correlation for an enabled channel
+that arrives while the previous update of its channel has not yet written its state back waits at the
+head of its partition's queue until the write-back, and then uses the new state. The queue behind it
+waits too. A correlation for a disabled channel does not wait for that write-back, since it is dropped.
 
 NCO command output
 ------------------
@@ -363,7 +365,8 @@ An access completes with apb_pslverr high and has no effect in these cases:
 
 * the address is not in the register map, or apb_paddr[1:0] is not 0
 * a write to a read-only register
-* a CHAN_CMD operation that a partition refuses, or an operation code of 5 or 7
+* a CHAN_CMD operation that a partition refuses, or an operation code of 5 or 7 (a refused bulk
+  initialization is the exception, see Channel operations)
 * the clk domain is in reset (see Resets)
 
 A read of a write-only register returns 0 without an error.
@@ -500,9 +503,10 @@ reports a refusal.
 
 A successful read loads the word into CHAN_RDATA_HI and CHAN_RDATA_LO. A bulk initialization loads
 CHAN_RDATA_LO with the number of channels written in all partitions, also when it is refused, and
-clears CHAN_RDATA_HI. A channel status operation loads CHAN_RDATA_LO with the status word and clears
-CHAN_RDATA_HI. Other operations and a refused read leave CHAN_RDATA unchanged. CHAN_ADDR[18:16] is
-ignored by the enable, disable and channel status operations.
+clears CHAN_RDATA_HI. A channel status operation that completes without apb_pslverr loads
+CHAN_RDATA_LO with the status word and clears CHAN_RDATA_HI. Other operations, a refused read and a
+refused status operation leave CHAN_RDATA unchanged. CHAN_ADDR is ignored by bulk initialization, and
+CHAN_ADDR[18:16] by the enable, disable and channel status operations.
 
 .. list-table:: Channel status word
    :header-rows: 1
@@ -525,14 +529,21 @@ ignored by the enable, disable and channel status operations.
      - always 0
 
 Bits 1 and 2 are exactly the conditions that refuse a write to the channel, besides the enable. The
-partition takes all three bits in one clk cycle, the one in which it would decide a write's refusal.
-A correlation that reaches the partition's queue at the clock edge that ends this cycle is not yet
-seen as queued. An update that is issued at that edge is seen as queued, and one that writes its state
-back at that edge is still seen in flight, so a correlation that is being issued is never missed. A
-correlation that the top has accepted on corr_valid but that has not yet reached its partition (see
-Correlation input) is not counted. A status of 0 therefore means that a write to the channel would not
-have been refused in that cycle, and a later correlation can still arrive unless software has
-stopped them. Operation 6 exists from release 1.2 on. Release 1.1 refuses it, as it refuses 5 and 7.
+partition takes all three bits in the cycle after it accepts the operation, without waiting for a
+memory cycle, and a write's refusal is decided in the same cycle of its own operation. An update is
+in flight from its issue until the last word of its write-back has been written. A correlation that
+reaches the partition's queue at the clock edge that ends the status cycle is not yet seen as queued.
+A correlation that is issued or dropped at that edge is still seen as queued, and an update whose last
+write-back word is written at that edge is still seen in flight, so a correlation that is changing
+place is never missed. A dropped correlation is never in flight. A correlation that the top has
+accepted on corr_valid but that has not yet reached its partition (see Correlation input) is not
+counted.
+
+A status of 0 in bits 1 and 2 means that a write would not have been refused in that cycle. Disabling
+a channel does not stop its correlations, which are still queued and then dropped, so a write after
+such a status can still be refused, and software then repeats it. While cmd_ready is held low, a
+correlation for a disabled channel can stay queued behind other channels' updates for any time.
+Operation 6 exists from release 1.2 on. Release 1.1 refuses it, as it refuses 5 and 7.
 
 The default state is that of *Filter numerics*, section Default state. A channel's word 7 holds its
 amplitude estimate and its noise-profile index, and it must be written before the channel is enabled.
@@ -576,16 +587,20 @@ Requests that meet
    * - two correlations for partition p arrive while p's queue is full
      - The input stalls and the order is kept.
    * - a channel is enabled or disabled while a correlation for it is queued
-     - The enable in the cycle of issue decides between update and drop.
+     - The enable at the head of the queue decides between update and drop.
    * - a channel is disabled while its update is in flight
      - The update runs to the end and produces its command and observation.
    * - APB channel read while the channel is updated
      - The order is free. The word before or after the update's write is returned.
-   * - APB channel write or bulk initialization against a queued or in-flight correlation
+   * - APB channel write against a queued or in-flight correlation
      - Refused with apb_pslverr and no effect.
-   * - APB channel status while a correlation for the channel arrives, issues or writes back
-     - The status of the partition's check cycle. An arrival at the edge that ends it is not seen, and
-       an issue or write-back at that edge still shows the correlation as queued or in flight.
+   * - APB bulk initialization while any partition has a correlation queued or in flight
+     - Completes with apb_pslverr. The partitions that accepted it initialize their disabled channels,
+       and CHAN_RDATA_LO holds their count.
+   * - APB channel status while a correlation for the channel arrives, issues, is dropped or writes back
+     - The status of the cycle after the partition accepts the operation. An arrival at the edge that
+       ends it is not seen, and an issue, drop or last write-back at that edge still shows the
+       correlation as queued or in flight.
    * - shadow profile write during an update
      - No effect on any update.
    * - profile commit during an update
@@ -785,8 +800,9 @@ The top offers one channel operation at a time. It raises cfg_valid with cfg_op,
 and holds them until cfg_ready, and it raises cfg_valid again only after cfg_rvalid. The partition
 answers every accepted operation with one cfg_rvalid pulse. Its cfg_ready rises at the first clock edge
 after rst_n rises, falls in the cycle after an operation is accepted and rises again in the cycle of
-that operation's cfg_rvalid. An operation offered as above is therefore accepted in the first cycle of
-cfg_valid.
+that operation's cfg_rvalid, which comes no earlier than the second cycle after acceptance. An
+operation offered as above is therefore accepted in the first cycle of cfg_valid in which cfg_ready is
+high, which after a reset is the cycle after the first clock edge.
 
 .. list-table:: Partition channel operations
    :header-rows: 1
@@ -823,8 +839,8 @@ cfg_valid.
      - never
    * - 6
      - channel status
-     - cfg_rdata[2:0] is the channel status word of Channel operations (in flight, queued, enabled), taken
-       in the cycle after the operation is accepted, and cfg_rdata[63:3] is 0
+     - cfg_rdata[2] is in flight, cfg_rdata[1] queued and cfg_rdata[0] enabled, as the channel status
+       word of Channel operations gives them, and cfg_rdata[63:3] is 0
      - never
    * - 7
      - none
