@@ -112,10 +112,13 @@ ci: ci-signoff ci-flow part-early top-early
 include flow/handoff.mk
 include flow/eco.mk
 
-# every level from its sources to GDS, the whole sign-off run of each, then the project's own checks
+# every level from its sources to GDS and the whole sign-off run of each,
+# release 1.1's layouts first and then the ECO layouts of release 1.2, and
+# the project's own checks on the ECO layouts
 signoff:
 	$(MAKE) part-signoff
 	$(MAKE) top-signoff
-	$(MAKE) checks
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks
 
 FORCE:

@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_part0",

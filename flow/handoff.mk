@@ -1,6 +1,6 @@
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 
-.PHONY: handoff check-views check-views-bad check-lef check-lef-bad check-liberty check-liberty-bad
+.PHONY: handoff-views check-views check-views-bad check-lef check-lef-bad check-liberty check-liberty-bad
 
 # hand-off views of both levels for chip integration
 PART_HANDOFF_FILES = $(addprefix $(PART_FINAL_DIR)/trk_part, .gds .def .v .lef \
@@ -8,7 +8,7 @@ PART_HANDOFF_FILES = $(addprefix $(PART_FINAL_DIR)/trk_part, .gds .def .v .lef \
 TOP_HANDOFF_FILES = $(addprefix $(TOP_FINAL_DIR)/trk_top, .gds .def .v .lef \
   $(TOP_CORNERS:%=_%.lib) .func.sdc .shift.sdc)
 
-handoff: $(PART_HANDOFF_FILES) $(PART_SPEFS) $(TOP_HANDOFF_FILES) $(TOP_SPEFS)
+handoff-views: $(PART_HANDOFF_FILES) $(PART_SPEFS) $(TOP_HANDOFF_FILES) $(TOP_SPEFS)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/trk_part $(HANDOFF_DIR)/trk_top
 	cp $(PART_HANDOFF_FILES) flow/trk_part/pin_order.txt $(HANDOFF_DIR)/trk_part/
 	$(foreach corner,$(PART_CORNERS),cp $(PART_DIR)/9_extract_$(corner).spef $(HANDOFF_DIR)/trk_part/trk_part_$(corner).spef;)

@@ -7,6 +7,7 @@ PART_BACK_SHARED := $(OUTLINE_STAMP) flow/common/stage.tcl flow/common/corners.t
   flow/trk_part/pin_order.txt \
   $(PART_SDC) $(PART_SHIFT_SDC) constraints/trk_part.common.sdc $(TECH_DIR)/macros.mk
 PART_SIGNOFF_OUT := $(BUILD)/signoff
+PART_SIGNOFF_CONFIG ?= signoff/trk_part.toml
 
 export STD_FAST_LIB STD_TYP_LIB MACRO_FAST_LIBS MACRO_TYP_LIBS
 
@@ -137,11 +138,11 @@ part-final-equivalence: $(PART_DIR)/equivalence_final/proved
 
 # sign-off of the partition: slack and limits between layouts, then the whole run
 part-slack: part-handoff
-	signoff run signoff/trk_part.toml --only slack,electrical -j $(TOOL_THREADS) -D build=$(BUILD) \
+	signoff run $(PART_SIGNOFF_CONFIG) --only slack,electrical -j $(TOOL_THREADS) -D build=$(BUILD) \
 	  --out $(PART_SIGNOFF_OUT)/part_slack
 
 part-signoff: part-handoff
-	signoff run signoff/trk_part.toml -j $(TOOL_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/trk_part $(SIGNOFF_FLAGS)
+	signoff run $(PART_SIGNOFF_CONFIG) -j $(TOOL_THREADS) -D build=$(BUILD) --out $(SIGNOFF_DIR)/trk_part $(SIGNOFF_FLAGS)
 
 clean-part-back:
 	rm -rf $(PART_BACK_STAGES:%=$(PART_DIR)/%.*) $(PART_BACK_STAGES:%=$(PART_DIR)/stamps/%.sum) \

@@ -8,6 +8,7 @@ TOP_BACK_SHARED := $(OUTLINE_STAMP) flow/common/stage.tcl flow/common/corners.tc
   $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/trk_top.common.sdc $(TECH_DIR)/macros.mk \
   $(TOP_PART_VIEW_DIR)/trk_part_slow.lib $(TOP_PART_VIEW_DIR)/trk_part_fast.lib
 TOP_SIGNOFF_OUT := $(BUILD)/signoff
+TOP_SIGNOFF_CONFIG ?= signoff/trk_top.toml
 
 export STD_FAST_LIB STD_TYP_LIB MACRO_FAST_LIBS MACRO_TYP_LIBS
 
@@ -140,11 +141,11 @@ top-handoff: $(TOP_FINAL_DIR)/trk_top.def $(TOP_FINAL_DIR)/trk_top.v $(TOP_FINAL
 
 # sign-off of the top: slack and limits between layouts, then the whole run
 top-slack: top-handoff
-	signoff run signoff/trk_top.toml --only slack,electrical -j $(TOOL_THREADS) -D build=$(BUILD) \
+	signoff run $(TOP_SIGNOFF_CONFIG) --only slack,electrical -j $(TOOL_THREADS) -D build=$(BUILD) \
 	  --out $(TOP_SIGNOFF_OUT)/top_slack
 
 top-signoff: top-handoff
-	signoff run signoff/trk_top.toml -j $(TOOL_THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/trk_top $(SIGNOFF_FLAGS)
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOOL_THREADS) -D build=$(BUILD) --out $(SIGNOFF_DIR)/trk_top $(SIGNOFF_FLAGS)
 
 clean-top-back:
 	rm -rf $(TOP_BACK_STAGES:%=$(TOP_DIR)/%.*) $(TOP_BACK_STAGES:%=$(TOP_DIR)/stamps/%.sum) \
