@@ -116,7 +116,7 @@ endef
 SIMULATION_THREADS ?= 2
 SIMULATION_WALL_S ?= 1800
 simulate = timeout $(SIMULATION_WALL_S) $(SIMULATOR) sim -f $1 --top $2 -nospecify -DFUNCTIONAL \
-  --threads $(SIMULATION_THREADS) $4 > $3 2>&1
+  --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) $4 > $3 2>&1
 
 # one OpenROAD Tcl script in the layout tool, its output in a log
 # $(call layout_script,SCRIPT,LOG,THREADS)
