@@ -67,4 +67,17 @@ reason = "the partition's resets arrive synchronized from the top, whose synchro
 [frozen]
 start = "$build/trk_part/final/trk_part.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the channel status operation is added on the routed release 1.1 database, whose floorplan, pins, placement and clock tree stay"
+except = ["_48154_", "_48155_"]
+reason = "the channel status operation is added on the routed release 1.1 database, whose floorplan, pins, placement and clock tree stay; the two cells excepted are the old reply logic that the patch leaves without a load, which the ECO removes"
+
+# The patch of the patched synthesis holds 44 cells and touches 123 nets
+# (the specification, section Release 1.2 ECO). Cells keep 25% for repair
+# buffers, and nets three times the touched count for the neighbours that
+# detailed routing moves while it clears spacing.
+[[goal]]
+figure = "cells_added"
+max = 55
+
+[[goal]]
+figure = "nets_rerouted"
+max = 369

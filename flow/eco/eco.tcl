@@ -136,6 +136,7 @@ foreach inst [$block getInsts] {
 
 source $::env(ECO_PATCH)
 puts "patch: [llength $new_cells] cells, [llength $eco_changed_pins] registers rewired"
+set new_cell_names [lmap inst $new_cells {$inst getName}]
 
 set removed {}
 set sweeping 1
@@ -169,39 +170,73 @@ foreach name [dict keys $touched_nets] {
     dict unset touched_nets $name
   }
 }
-puts "dead logic: [llength $removed] cells removed"
+# new cells that the patch left without a load went with the dead logic
+set new_cells [lmap name $new_cell_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set inst
+}]
+puts "dead logic: [llength $removed] cells removed, [llength $new_cells] new cells stay"
 set removed_file [open $report_dir/eco_removed.txt w]
 puts $removed_file [join [lsort $removed] "\n"]
 close $removed_file
 save_step 10_eco_edit
 
 # placement
-# New cells start at the middle of the cells they connect to, and only they
-# move: every start cell is locked while the placer legalizes.
-set pending $new_cells
-for {set round 0} {$round < 10 && [llength $pending] > 0} {incr round} {
-  set waiting {}
-  foreach inst $pending {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "UNPLACED"} continue
-        set box [$neighbour getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
+# A new cell that drives start cells starts beside them, so that a gate in
+# front of a register lands at the register. One that feeds only the patch's
+# own cells starts beside the cells that drive it, so that a condition decoded
+# from registers lands at those registers and their outputs carry no long
+# wire. Only new cells move: every start cell is locked while the placer
+# legalizes.
+proc placed_centre {inst side} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {($side eq "loads") != [$term isOutputSignal]} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "UNPLACED"} continue
+      if {[$other isOutputSignal] == [$term isOutputSignal]} continue
+      set box [$neighbour getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+proc drives_start_cells {inst} {
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach other [[$term getNet] getITerms] {
+      if {[dict exists $::start_cells [[$other getInst] getName]] && ![$other isOutputSignal]} {
+        return 1
       }
     }
-    if {$count == 0} {
+  }
+  return 0
+}
+set pending $new_cells
+for {set round 0} {$round < 12 && [llength $pending] > 0} {incr round} {
+  set waiting {}
+  foreach inst $pending {
+    set side [expr {[drives_start_cells $inst] ? "loads" : "drivers"}]
+    set centre [placed_centre $inst $side]
+    if {$centre eq "" && $round >= 8} {
+      set centre [placed_centre $inst [expr {$side eq "loads" ? "drivers" : "loads"}]]
+    }
+    if {$centre eq ""} {
       lappend waiting $inst
       continue
     }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setLocation {*}$centre
     $inst setPlacementStatus PLACED
   }
   set pending $waiting
@@ -215,16 +250,45 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 global_connect
 estimate_parasitics -placement
 puts [format "placed: slow setup %.3f, fast hold %.3f" \
+  [corner_worst_slack slow max] [corner_worst_slack fast min]]
+
+# repair
+# Slew and fanout repair may buffer the new nets, such as the condition that
+# reaches every changed register, but no start cell is resized or moved.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set before [llength [$block getInsts]]
+repair_design -slew_margin 15 -cap_margin 15
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+detailed_placement
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    if {[dict get $start_cells $name] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  } elseif {[lsearch -exact $new_cells $inst] < 0} {
+    lappend new_cells $inst
+  }
+}
+puts "repair: [expr {[llength [$block getInsts]] - $before}] cells"
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+puts [format "repaired: slow setup %.3f, fast hold %.3f" \
   [corner_worst_slack slow max] [corner_worst_slack fast min]]
 save_step 11_eco_place
 

@@ -19,6 +19,7 @@ The result is a Tcl file of network edits for the layout tool, and a report.
 import argparse
 import fnmatch
 import hashlib
+import itertools
 import re
 import subprocess
 import sys
@@ -249,17 +250,20 @@ def smt_expression(text, operand):
 class Signatures:
     """Values of a netlist's nets on random values of its registers, macros and ports."""
 
-    def __init__(self, netlist, functions, words, witnesses=()):
+    def __init__(self, netlist, functions, words, witnesses=(), forced=None):
         self.netlist = netlist
         self.functions = functions
         self.witnesses = list(witnesses)
+        self.forced = forced or {}
         self.words = words + len(self.witnesses)
         self.random_words = words
         self.value = {}
-        self.ones = numpy.full(words, numpy.uint64(0xFFFFFFFFFFFFFFFF), dtype=numpy.uint64)
-        self.zeros = numpy.zeros(words, dtype=numpy.uint64)
+        self.ones = numpy.full(self.words, numpy.uint64(0xFFFFFFFFFFFFFFFF), dtype=numpy.uint64)
+        self.zeros = numpy.zeros(self.words, dtype=numpy.uint64)
 
     def random(self, name):
+        if name in self.forced:
+            return self.ones.copy() if self.forced[name] else self.zeros.copy()
         # Words take turns at densities of 1/2, 1/4, 3/4 and 1/16, so that
         # compares of wide fields and rare decodes are also reached.
         seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
@@ -310,6 +314,10 @@ class Signatures:
                 stack.pop()
                 continue
             name = self.leaf_name(current)
+            if name is not None and name in self.forced:
+                defined[current] = "true" if self.forced[name] else "false"
+                stack.pop()
+                continue
             if name is not None:
                 symbol = leaves.setdefault(name, f"leaf{len(leaves)}")
                 defined[current] = symbol
@@ -449,6 +457,297 @@ def find_witnesses(patched, layout, functions, named, patched_points, solver, wo
     return witnesses, unchanged
 
 
+def solve(solver, lines, leaves, claim):
+    """True when the claim over the defined terms can hold, from the SMT solver."""
+    declarations = [f"(declare-const {symbol} Bool)" for symbol in leaves.values()]
+    script = "\n".join(declarations + lines + [f"(assert {claim})", "(check-sat)"]) + "\n"
+    result = subprocess.run([solver, "-in", "-T:300"], input=script, capture_output=True, text=True)
+    verdict = result.stdout.strip().split("\n")[0] if result.stdout.strip() else ""
+    if verdict not in ("sat", "unsat"):
+        sys.exit(f"the solver gives '{verdict}': {result.stderr[-300:]}")
+    return verdict == "sat"
+
+
+def logic_loads(netlist, net):
+    """Loads of a net that are logic, looking through buffers; register pins keep the net."""
+    moved = []
+    for inst, pin in netlist.loads.get(net, []):
+        cell = netlist.cells[inst]
+        if SEQUENTIAL.match(cell) or SKIPPED.match(cell):
+            continue
+        if BUFFER.match(cell):
+            output = next(n for p, n in netlist.pins[inst].items() if (inst, p) == netlist.driver.get(n))
+            below = logic_loads(netlist, output)
+            if below:
+                moved += below
+            continue
+        moved.append((inst, pin))
+    return moved
+
+
+def rewired(netlist, moves):
+    """A copy of the netlist whose moved pins read a new net of their own."""
+    import copy
+    copied = copy.copy(netlist)
+    copied.pins = dict(netlist.pins)
+    copied.driver = dict(netlist.driver)
+    copied.loads = defaultdict(list, {net: list(loads) for net, loads in netlist.loads.items()})
+    for inst, pin, net, source in moves:
+        copied.pins[inst] = dict(copied.pins[inst])
+        copied.pins[inst][pin] = net
+        copied.loads[source].remove((inst, pin))
+        copied.loads[net].append((inst, pin))
+        copied.driver[net] = ("PORT", net)
+    return copied
+
+
+def existing_condition(args, layout, functions, literals, lines, leaves, cones, defined):
+    """The largest set of the condition's registers, by register name, that one net already decodes."""
+    families = defaultdict(list)
+    for inst in literals:
+        families[re.sub(r"\[\d+\]$", "", inst.split("$")[0])].append(inst)
+    held = {}
+    for inst, value in literals.items():
+        name = f"pin {inst}/Q"
+        seed = int.from_bytes(hashlib.sha256(("held " + name).encode()).digest()[:8], "little")
+        draws = numpy.random.default_rng(seed).integers(0, 2**64, size=(4, args.words), dtype=numpy.uint64)
+        miss = draws[0] & draws[1] & draws[2] & draws[3]
+        held[name] = (~miss if value else miss)
+
+    class Held(Signatures):
+        def random(self, name):
+            return held[name].copy() if name in held else super().random(name)
+
+    values = Held(layout, functions, args.words).build()
+    by_value = {}
+    for net in layout.driver:
+        if values.distinct(net):
+            by_value.setdefault(values.of(net).tobytes(), net)
+    names = sorted(families)
+    best = (set(), None)
+    for size in range(len(names), 0, -1):
+        for chosen in itertools.combinations(names, size):
+            insts = [inst for family in chosen for inst in families[family]]
+            if len(insts) <= len(best[0]):
+                continue
+            value = numpy.full(args.words, numpy.uint64(0xFFFFFFFFFFFFFFFF), dtype=numpy.uint64)
+            for inst in insts:
+                value &= held[f"pin {inst}/Q"] if literals[inst] else ~held[f"pin {inst}/Q"]
+            net = by_value.get(value.tobytes())
+            if net is None:
+                continue
+            term = cones.smt(net, "l", lines, defined, leaves)
+            bits = [cones.smt(layout.pins[inst]["Q"], "l", lines, defined, leaves) for inst in insts]
+            conjunction = f"(and {' '.join(b if literals[i] else f'(not {b})' for i, b in zip(insts, bits))})"
+            if not solve(args.solver, lines, leaves, f"(xor {term} {conjunction})"):
+                best = (set(insts), net)
+    return best
+
+
+def conditional_patch(args, patched, layout, functions, named, patched_points, condition, rewrites):
+    """A patch that keeps the old logic and changes it only where the condition holds.
+
+    The condition is a set of register bits at fixed values, outside of which
+    the patched RTL behaves as the frozen one. Under it, the new logic of most
+    changed registers is the old logic of another access, given by rewriting
+    a few register bits (the "rewrite" lines): a gate after each of those
+    registers gives its loads the rewritten value under the condition and the
+    true one elsewhere. Each changed register that this does not serve gets
+    new D = condition ? value : old D, where the value under the condition is
+    a constant or a register that the rewrite does not reach. The solver
+    proves every changed register against the new logic, and every other
+    register that the rewritten bits reach against the old logic.
+    """
+    def register_bits(settings):
+        bits = {}
+        for name, value in settings.items():
+            found = [inst for inst in layout.pins if inst.split("$")[0] == name
+                     and SEQUENTIAL.match(layout.cells[inst])]
+            if len(found) != 1 or found[0] not in patched.pins:
+                sys.exit(f"register {name} is not one register of both netlists")
+            bits[found[0]] = value
+        return bits
+
+    literals = register_bits(condition)
+    rewritten = register_bits(rewrites)
+    forced = {f"pin {inst}/Q": value for inst, value in literals.items()}
+
+    # The logic loads of each rewritten register read its rewritten value,
+    # while register pins (its data and scan paths) keep the true one.
+    moves = []
+    for inst in rewritten:
+        source = layout.pins[inst]["Q"]
+        for load, pin in logic_loads(layout, source):
+            moves.append((load, pin, f"rewritten {inst}", layout.pins[load][pin]))
+    rewired_layout = rewired(layout, moves)
+    substitution = {**forced, **{f"port rewritten {inst}": value for inst, value in rewritten.items()}}
+
+    new_values = Signatures(patched, functions, args.words, forced=forced)
+    old_values = Signatures(layout, functions, args.words, forced=forced)
+    rewritten_values = Signatures(rewired_layout, functions, args.words, forced=substitution)
+
+    lines = []
+    leaves = {}
+    new_cones = Signatures(patched, functions, 1)
+    old_cones = Signatures(layout, functions, 1)
+    rewritten_cones = Signatures(rewired_layout, functions, 1,
+                                 forced={f"port rewritten {inst}": value for inst, value in rewritten.items()})
+    new_defined, old_defined, rewritten_defined = {}, {}, {}
+    condition_terms = []
+    for inst, value in literals.items():
+        term = old_cones.smt(layout.pins[inst]["Q"], "l", lines, old_defined, leaves)
+        condition_terms.append(term if value else f"(not {term})")
+    condition_term = f"(and {' '.join(condition_terms)})"
+
+    def prove_absent(claim, message):
+        if solve(args.solver, lines, leaves, claim):
+            sys.exit(message)
+
+    # changed registers: served by the rewrite, or given a value under the condition
+    choices = []
+    for inst, pin in named:
+        new_net = patched_points[(inst, pin)]
+        old_net = layout.pins[inst][pin]
+        new = new_cones.smt(new_net, "p", lines, new_defined, leaves)
+        old = old_cones.smt(old_net, "l", lines, old_defined, leaves)
+        prove_absent(f"(and (not {condition_term}) (xor {new} {old}))", f"{inst}/{pin} changes outside the condition")
+        value = new_values.of(new_net)
+        if numpy.array_equal(value, rewritten_values.of(old_net)):
+            rewritten_old = rewritten_cones.smt(old_net, "r", lines, rewritten_defined, leaves)
+            prove_absent(f"(and {condition_term} (xor {new} {rewritten_old}))",
+                         f"{inst}/{pin} does not follow the rewrite under the condition")
+            choices.append((inst, pin, old_net, ("rewrite", None)))
+            continue
+        if not value.any() or not (~value).any():
+            choice = ("1", None) if value.any() else ("0", None)
+            taken = "true" if value.any() else "false"
+        else:
+            found = [other for other in layout.pins if SEQUENTIAL.match(layout.cells[other])
+                     and "Q" in layout.pins[other] and other not in rewritten
+                     and numpy.array_equal(old_values.of(layout.pins[other]["Q"]), value)]
+            for other in rewritten:
+                if numpy.array_equal(old_values.of(layout.pins[other]["Q"]), value):
+                    found.insert(0, other)
+            if not found:
+                sys.exit(f"no register gives {inst}/{pin} under the condition")
+            choice = ("net", layout.pins[found[0]]["Q"])
+            taken = old_cones.smt(choice[1], "l", lines, old_defined, leaves)
+        prove_absent(f"(and {condition_term} (xor {new} {taken}))",
+                     f"{inst}/{pin} does not take the chosen value under the condition")
+        choices.append((inst, pin, old_net, choice))
+
+    # every other endpoint that the rewritten bits reach keeps its old logic
+    kept = 0
+    changed_points = {(inst, pin) for inst, pin in named}
+    for (inst, pin), net in sorted(endpoints(layout).items()):
+        if (inst, pin) in changed_points or (inst != "PORT" and pin not in DATA_PINS + ("A_ADDR", "A_DIN")
+                                             and not pin.startswith(("A_", "cfg_", "corr_", "cmd_", "obs_", "prof_"))):
+            continue
+        if numpy.array_equal(old_values.of(net), rewritten_values.of(net)):
+            continue
+        old = old_cones.smt(net, "l", lines, old_defined, leaves)
+        rewritten_old = rewritten_cones.smt(net, "r", lines, rewritten_defined, leaves)
+        prove_absent(f"(and {condition_term} (xor {old} {rewritten_old}))",
+                     f"the rewrite changes {inst}/{pin}, which the RTL patch leaves")
+        kept += 1
+
+    # the condition as a tree of gates: register bits at 1 through AND
+    # gates, bits at 0 through NOR gates, then AND gates over the groups
+    cells = []
+    prefix = args.prefix + "condition"
+
+    def gate(cell, pins):
+        name = f"{prefix}_{len(cells)}"
+        output = f"{name}_y"
+        output_pin = "X" if re.match(r"sg13g2_(and|or|mux)", cell) else "Y"
+        cells.append((name, cell, pins + [(output_pin, output)]))
+        return output
+
+    # The old logic often decodes part of the condition already (an address
+    # with its write strobe, say). Such a net, found by simulation with the
+    # condition's bits held most of the time and proved by the solver, takes
+    # the place of those bits and keeps the new gates few and fast.
+    covered, existing = existing_condition(args, layout, functions, literals, lines, leaves, old_cones, old_defined)
+    ones = [layout.pins[inst]["Q"] for inst, value in literals.items() if value and inst not in covered]
+    zeros = [layout.pins[inst]["Q"] for inst, value in literals.items() if not value and inst not in covered]
+    if existing is not None:
+        ones.insert(0, existing)
+    # a single bit at 0 joins the last AND as the inverted input of a NOR
+    last_zero = zeros.pop() if len(zeros) == 1 and ones else None
+    groups = []
+    for index in range(0, len(zeros), 4):
+        chunk = zeros[index:index + 4]
+        cell = {1: "sg13g2_inv_1", 2: "sg13g2_nor2_1", 3: "sg13g2_nor3_1", 4: "sg13g2_nor4_1"}[len(chunk)]
+        groups.append(gate(cell, list(zip(["A", "B", "C", "D"], chunk))))
+    terms = ones + groups
+    while len(terms) > 1:
+        chunk, terms = terms[:4], terms[4:]
+        if len(chunk) == 1:
+            terms.append(chunk[0])
+            continue
+        cell = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}[len(chunk)]
+        terms.append(gate(cell, list(zip(["A", "B", "C", "D"], chunk))))
+    enable = terms[0]
+    if last_zero is not None:
+        enable = gate("sg13g2_nor2b_1", [("A", last_zero), ("B_N", enable)])
+
+    # the rewritten bits
+    rewritten_nets = {}
+    for inst, value in rewritten.items():
+        source = layout.pins[inst]["Q"]
+        if value:
+            rewritten_nets[inst] = gate("sg13g2_or2_1", [("A", enable), ("B", source)])
+        else:
+            rewritten_nets[inst] = gate("sg13g2_nor2b_1", [("A", enable), ("B_N", source)])
+
+    rewires = []
+    for inst, pin, old_net, (kind, net) in choices:
+        if kind == "rewrite":
+            continue
+        if kind == "0":
+            output = gate("sg13g2_nor2b_1", [("A", enable), ("B_N", old_net)])
+        elif kind == "1":
+            output = gate("sg13g2_or2_1", [("A", enable), ("B", old_net)])
+        else:
+            output = gate("sg13g2_mux2_1", [("A0", old_net), ("A1", net), ("S", enable)])
+        rewires.append((inst, pin, output))
+
+    def brace(name):
+        return "{" + name + "}"
+
+    with open(args.tcl, "w") as tcl:
+        tcl.write("# generated by flow/eco/patch.py from the patched synthesis and the layout's netlist\n")
+        tcl.write(f"set eco_changed_pins {{{' '.join(brace(i + '/' + p) for i, p, _, _ in choices)}}}\n")
+        for name, cell, pins in cells:
+            tcl.write(f"eco_net {brace(pins[-1][1])}\n")
+        for name, cell, pins in cells:
+            tcl.write(f"eco_cell {brace(name)} {cell} {{{' '.join(f'{p} {brace(n)}' for p, n in pins)}}}\n")
+        for load, pin, net, source in moves:
+            tcl.write(f"eco_rewire {brace(load)} {pin} {brace(rewritten_nets[net.split(' ', 1)[1]])}\n")
+        for inst, pin, output in rewires:
+            tcl.write(f"eco_rewire {brace(inst)} {pin} {brace(output)}\n")
+
+    with open(args.report, "w") as report:
+        report.write(f"patched netlist   {args.patched}\n")
+        report.write(f"layout netlist    {args.layout}\n")
+        report.write("condition         " + " ".join(f"{i.split('$')[0]}={v}" for i, v in literals.items()) + "\n")
+        report.write(f"condition net     {existing or 'none'} decodes {len(covered)} of its bits\n")
+        report.write("rewritten         " + " ".join(f"{i.split('$')[0]}={v}" for i, v in rewritten.items())
+                     + f", at {len(moves)} logic loads\n")
+        report.write(f"changed endpoints {len(choices)}\n")
+        for inst, pin, old_net, (kind, net) in choices:
+            report.write(f"  {inst}/{pin} {'follows the rewrite' if kind == 'rewrite' else 'takes ' + (net or kind)}\n")
+        report.write(f"other endpoints that the rewrite reaches, proved unchanged: {kept}\n")
+        report.write(f"new cells         {len(cells)}\n")
+        usage = defaultdict(int)
+        for _, cell, _ in cells:
+            usage[cell] += 1
+        for cell, count in sorted(usage.items()):
+            report.write(f"  {count:4d} {cell}\n")
+        report.write("proofs            every changed register equals the new logic inside and outside the condition\n")
+    print(open(args.report).read(), end="")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
@@ -464,10 +763,19 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    condition = {}
+    rewrites = {}
     if args.changed_file:
         for line in open(args.changed_file):
-            if line.strip() and not line.startswith("#"):
-                args.changed.append(line.strip())
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "when":
+                condition[words[1]] = int(words[2])
+            elif words[0] == "rewrite":
+                rewrites[words[1]] = int(words[2])
+            else:
+                args.changed.append(words[0])
 
     directions = read_directions(args.liberty)
     functions = read_functions(args.liberty)
@@ -482,6 +790,9 @@ def main():
     for pattern in args.changed:
         if not any(re.fullmatch(pattern, inst.split("$")[0]) for inst, _ in named):
             sys.exit(f"--changed {pattern} names no register")
+    if condition:
+        conditional_patch(args, patched, layout, functions, named, patched_points, condition, rewrites)
+        return
     witnesses, unchanged = find_witnesses(patched, layout, functions, named, patched_points, args.solver, 16)
     if unchanged:
         sys.exit("the solver finds no difference at " + ", ".join(f"{i}/{p}" for i, p in unchanged[:10]))
