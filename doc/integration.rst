@@ -9,8 +9,16 @@ given in *Interface specification*, and the design in *Carrier tracking array sp
 Views
 -----
 
-``make handoff`` writes the views of both levels to build/handoff, one folder a level, with the memory
-inventory of both final netlists beside them (memory_inventory.txt).
+``make handoff`` writes the views of release 1.2 (the ECO layouts of both levels) to build/handoff,
+one folder a level, with the memory inventory of both final netlists beside them
+(memory_inventory.txt). ``make handoff-base`` writes release 1.1's views in the same form to
+build/handoff_base.
+
+Release 1.2 changes only cells and wires inside each level. The die, the pins, the LEF abstracts, the
+supply pins and the delivered SDC are those of release 1.1, and the scan chains and the memory inventory
+are unchanged. The GDS, DEF, netlist, SPEF and Liberty views are new. The partition gains 44 cells near
+its channel-access logic and the top 15 cells at its register file (the specification, section Release
+1.2 ECO), so the Liberty arcs of the ports move by at most the figures in the release record.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +215,14 @@ Bulk initialization is refused while any correlation is queued or in flight, so 
 correlator bank starts. A channel that is reinitialized later must first be disabled, and its words are
 written only after its last correlation has been updated. A write that comes earlier is refused with
 PSLVERR and can be repeated.
+
+From release 1.2, software that restarts without a block reset or meets a refused write reads a
+channel's state with operation 6 on CHAN_CMD. CHAN_RDATA_LO then holds bit 0 enabled, bit 1 a
+correlation queued and bit 2 a correlation in flight, as they stood in one cycle of the partition, and
+CHAN_RDATA_HI reads 0. A status of 0 in bits 1 and 2 means that a write would not have been refused in
+that cycle. Correlations that the correlator bank still sends for a disabled channel are queued and
+dropped, so a later write can still be refused and is then repeated. Release 1.1 refuses operation 6
+with PSLVERR, which tells the two releases apart.
 
 Measurement strobe
 ------------------

@@ -24,7 +24,8 @@ eco_make = $(MAKE) --no-print-directory ECO_MODE=1 PART_DIR=$(ECO_PART_DIR) TOP_
 
 ifndef ECO_MODE
 
-.PHONY: eco eco-src eco-synth eco-part eco-top eco-views eco-signoff eco-checks handoff handoff-base
+.PHONY: eco eco-src eco-synth eco-part eco-top eco-views eco-signoff eco-equivalence eco-equivalence-bad \
+  eco-prove-base-top eco-checks eco-pictures handoff handoff-base
 
 # patched sources
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/* model/*.py tests/*.py tests/cases/*)
@@ -110,6 +111,21 @@ eco-part: $(ECO_PART_VIEWS)
 eco-top: $(ECO_TOP_DIR)/8_final.odb
 eco: eco-part eco-top
 
+# pictures of the ECO layouts, with the added cells highlighted
+# $(call eco_picture,ECO_FOLDER,LEFS)
+define eco_picture
+$1/eco.png $1/eco_zoom.png &: $1/8_final.def $1/13_eco_route.odb flow/eco/picture.tcl
+	DEF_FILE=$1/8_final.def ADDED_FILE=$1/reports/eco_added.txt IMAGE_FILE=$1/eco.png \
+	  ZOOM_IMAGE_FILE=$1/eco_zoom.png IMAGE_WIDTH=900 MACRO_LEFS="$2" QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -no_splash flow/eco/picture.tcl > $1/logs/eco_picture.log 2>&1 \
+	  || (tail -5 $1/logs/eco_picture.log; false)
+endef
+
+$(eval $(call eco_picture,$(ECO_PART_DIR),$(MACRO_LEFS)))
+$(eval $(call eco_picture,$(ECO_TOP_DIR),$(MACRO_LEFS) $(ECO_PART_DIR)/final/trk_part.lef))
+
+eco-pictures: $(ECO_PART_DIR)/eco.png $(ECO_TOP_DIR)/eco.png
+
 # views, sign-off and checks of the ECO layouts
 eco-views: eco
 	$(eco_make) part-handoff top-handoff
@@ -118,8 +134,28 @@ eco-signoff: eco-views
 	$(eco_make) part-signoff
 	$(eco_make) top-signoff
 
-eco-checks: eco-views
+# The ECO netlists are proved equal to the patched RTL, and the checks run
+# on the ECO layouts.
+eco-equivalence: eco-views
+	$(eco_make) part-final-equivalence top-final-equivalence
+
+eco-checks: eco-equivalence
 	$(eco_make) checks
+
+# Release 1.1's routed top, which lacks the new operation, must fail the
+# same proof against the patched RTL.
+ECO_BAD_DIR := $(BUILD)/eco/equivalence_bad
+
+eco-prove-base-top: RTL_FILES := $(ECO_RTL_FILES)
+eco-prove-base-top: $(ECO_SYNTH_DIR)/netlists.sum $(TOP_DIR)/8_final.v
+	$(call prove_netlist,trk_top,$(TOP_DIR)/8_final.v,$(ECO_BAD_DIR),$(ECO_SYNTH_DIR)/trk_top/stages,clk pclk,trk_part)
+
+eco-equivalence-bad: $(ECO_SYNTH_DIR)/netlists.sum $(TOP_DIR)/8_final.v
+	@if $(MAKE) --no-print-directory eco-prove-base-top > $(BUILD)/eco/equivalence_bad.log 2>&1; then \
+	  echo "equivalence: release 1.1's top passed against the patched RTL, the bad input was not caught"; exit 1; \
+	fi
+	@grep -h "Verdict" $(ECO_BAD_DIR)/run.log
+	@echo "equivalence: release 1.1's top fails against the patched RTL, as it must"
 
 # hand-off of release 1.2, and of release 1.1 from the base layouts
 handoff: eco-views

@@ -13,7 +13,7 @@ TOP_SIGNOFF_CONFIG ?= signoff/trk_top.toml
 export STD_FAST_LIB STD_TYP_LIB MACRO_FAST_LIBS MACRO_TYP_LIBS
 
 .PHONY: top-cts top-route top-final top-gds top-extract top-views top-handoff top-back-picture \
-  top-slack top-signoff clean-top-back
+  top-slack top-signoff top-final-equivalence clean-top-back
 
 # stage inputs by content
 $(TOP_DIR)/stamps/6_cts.sum: $(TOP_BACK_SHARED) flow/trk_top/cts.tcl FORCE
@@ -140,6 +140,14 @@ top-handoff: $(TOP_FINAL_DIR)/trk_top.def $(TOP_FINAL_DIR)/trk_top.v $(TOP_FINAL
   $(TOP_VIEWS) $(TOP_SPEFS) $(TOP_DIR)/8_final.png
 
 # sign-off of the top: slack and limits between layouts, then the whole run
+# routed netlist against the RTL, the partitions compared at their pins
+$(TOP_DIR)/equivalence_final/proved: $(TOP_DIR)/8_final.v $(SYNTH_DIR)/trk_top/trk_top.v \
+  tools/equivalence.yaml.in tools/drop_port.tcl
+	$(call prove_netlist,trk_top,$(TOP_DIR)/8_final.v,$(TOP_DIR)/equivalence_final,$(SYNTH_DIR)/trk_top/stages,clk pclk,trk_part)
+	@touch $@
+
+top-final-equivalence: $(TOP_DIR)/equivalence_final/proved
+
 top-slack: top-handoff
 	signoff run $(TOP_SIGNOFF_CONFIG) --only slack,electrical -j $(TOOL_THREADS) -D build=$(BUILD) \
 	  --out $(TOP_SIGNOFF_OUT)/top_slack

@@ -326,6 +326,10 @@ detailed_route -output_drc $report_dir/eco_route_drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
+set added_file [open $report_dir/eco_added.txt w]
+puts $added_file [join [lsort [lmap inst $new_cells {$inst getName}]] "\n"]
+close $added_file
+
 set summary [open $report_dir/eco_summary.txt w]
 puts $summary [format "cells_added %d" [llength $new_cells]]
 puts $summary [format "cells_removed %d" [llength $removed]]
