@@ -9,7 +9,7 @@ build (commit d3d1923), and F1 to F8 from a review of release 1.1's floorplan, w
 requirements and the changed section Floorplan of the specification. E1 to E12 come from a review of
 release 1.2's channel status operation, whose reader had only the requirements and the changed sections
 APB3 port, Requests that meet and the partition's channel operations of the interface specification,
-and E13 was found while the testbench run for that operation was written. Each failing case is stated
+and E13 and E14 were found while the testbench run for that operation was written. Each failing case is stated
 as it was found, against the plan or specification of that time.
 
 The review recomputed these budgets and found them to hold: the SRAM read path (6.82 ns with derate,
@@ -361,8 +361,9 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
        had no single edge, and a write decided between the first and the last word could be read as
        allowed.
      - moderate
-     - An update is in flight until the last word of its write-back is written, and one whose last
-       word is written at the status cycle's edge still reads as in flight.
+     - An update is in flight in the 64 cycles after its issue, which end five cycles after its last
+       write-back word (see E14), and one whose in-flight time ends at the status cycle's edge still
+       reads as in flight.
      - bench runs same_channel and chan_status
    * - E4
      - rst_n falling while a channel operation crosses back to pclk: the reader asked whether the
@@ -435,7 +436,17 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
      - minor
      - Correlation input says that a disabled channel's correlation is dropped in its first cycle at
        the head of the queue and does not wait for a write-back. The RTL is unchanged.
-     - bench run chan_status (left out of its checks until the text was fixed, now read as in flight)
+     - bench run chan_status (the second correlation reaches the head during the first update and must
+       read 100, then add one to DROPS)
+   * - E14
+     - The fix of E3 first said that an update is in flight until its last write-back word is written.
+       The RTL keeps it in flight until the end of the 64th cycle after its issue, five cycles longer,
+       so a status read in those five cycles reads 110 where the text gave 010, and a write there is
+       still refused.
+     - minor
+     - The text gives the 64 cycles and where they end. The RTL is unchanged, and the refusal is the
+       safe side.
+     - bench run chan_status (a drop swept across the last write-back cycle must read 110)
 
 Surviving mutants
 -----------------

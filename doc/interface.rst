@@ -531,11 +531,12 @@ CHAN_ADDR[18:16] by the enable, disable and channel status operations.
 Bits 1 and 2 are exactly the conditions that refuse a write to the channel, besides the enable. The
 partition takes all three bits in the cycle after it accepts the operation, without waiting for a
 memory cycle, and a write's refusal is decided in the same cycle of its own operation. An update is
-in flight from its issue until the last word of its write-back has been written. A correlation that
+in flight in the 64 cycles after the cycle of its issue (CONTEXTS times the 32-cycle update interval),
+which end five cycles after the last word of its write-back has been written. A correlation that
 reaches the partition's queue at the clock edge that ends the status cycle is not yet seen as queued.
-A correlation that is issued or dropped at that edge is still seen as queued, and an update whose last
-write-back word is written at that edge is still seen in flight, so a correlation that is changing
-place is never missed. A dropped correlation is never in flight. A correlation that the top has
+A correlation that is issued or dropped at that edge is still seen as queued, and an update whose
+in-flight time ends at that edge is still seen in flight, so a correlation that is changing place is
+never missed. A dropped correlation is never in flight. A correlation that the top has
 accepted on corr_valid but that has not yet reached its partition (see Correlation input) is not
 counted.
 
@@ -599,8 +600,8 @@ Requests that meet
        and CHAN_RDATA_LO holds their count.
    * - APB channel status while a correlation for the channel arrives, issues, is dropped or writes back
      - The status of the cycle after the partition accepts the operation. An arrival at the edge that
-       ends it is not seen, and an issue, drop or last write-back at that edge still shows the
-       correlation as queued or in flight.
+       ends it is not seen, and an issue, a drop or the end of an update's in-flight time at that edge
+       still shows the correlation as queued or in flight.
    * - shadow profile write during an update
      - No effect on any update.
    * - profile commit during an update
