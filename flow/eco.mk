@@ -11,7 +11,8 @@ ECO_SYNTH_DIR := $(BUILD)/eco/synth
 ECO_PART_DIR := $(BUILD)/trk_part_eco
 ECO_TOP_DIR := $(BUILD)/trk_top_eco
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/eco
-ECO_FINAL_FILES := $(foreach dir,$(ECO_PART_DIR) $(ECO_TOP_DIR),$(addprefix $(dir)/8_final.,odb def v spef))
+ECO_FINAL_FILES := $(foreach dir,$(ECO_PART_DIR) $(ECO_TOP_DIR),$(addprefix $(dir)/8_final.,odb def v spef) \
+  $(dir)/5_place_chains.txt)
 
 # The base rules serve the ECO too: run with these settings they synthesize
 # the patched RTL, and they write the views, run the checks and sign off the
@@ -25,7 +26,7 @@ eco_make = $(MAKE) --no-print-directory ECO_MODE=1 PART_DIR=$(ECO_PART_DIR) TOP_
 ifndef ECO_MODE
 
 .PHONY: eco eco-src eco-synth eco-part eco-top eco-views eco-signoff eco-equivalence eco-equivalence-bad \
-  eco-prove-base-top eco-checks eco-pictures handoff handoff-base
+  eco-prove-base-top eco-checks eco-pictures eco-run handoff handoff-base
 
 # patched sources
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/* model/*.py tests/*.py tests/cases/*)
@@ -134,12 +135,22 @@ eco-signoff: eco-views
 	$(eco_make) part-signoff
 	$(eco_make) top-signoff
 
+# The ECO adds no register, so the scan chains stay in the order that the
+# base placement stitched, and the scan check reads that order.
+$(ECO_PART_DIR)/5_place_chains.txt: $(PART_DIR)/5_place_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP_DIR)/5_place_chains.txt: $(TOP_DIR)/5_place_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
 # The ECO netlists are proved equal to the patched RTL, and the checks run
 # on the ECO layouts.
 eco-equivalence: eco-views
 	$(eco_make) part-final-equivalence top-final-equivalence
 
-eco-checks: eco-equivalence
+eco-checks: eco-equivalence $(ECO_PART_DIR)/5_place_chains.txt $(ECO_TOP_DIR)/5_place_chains.txt
 	$(eco_make) checks
 
 # Release 1.1's routed top, which lacks the new operation, must fail the
@@ -156,6 +167,10 @@ eco-equivalence-bad: $(ECO_SYNTH_DIR)/netlists.sum $(TOP_DIR)/8_final.v
 	fi
 	@grep -h "Verdict" $(ECO_BAD_DIR)/run.log
 	@echo "equivalence: release 1.1's top fails against the patched RTL, as it must"
+
+# any other base target on the ECO folders: make eco-run ECO_TARGETS="check-scan"
+eco-run: $(ECO_PART_DIR)/5_place_chains.txt $(ECO_TOP_DIR)/5_place_chains.txt
+	$(eco_make) $(ECO_TARGETS)
 
 # hand-off of release 1.2, and of release 1.1 from the base layouts
 handoff: eco-views
