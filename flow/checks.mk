@@ -99,8 +99,10 @@ SCAN_TOP_BENCH := tests/scan/scan_checker.sv tests/scan/trk_top_scan_tb.sv
 check-scan: check-scan-part check-scan-top
 
 # the stitch writes each chain file with its placed database
+ifndef ECO_MODE
 $(PART_DIR)/5_place_chains.txt: $(PART_DIR)/5_place.odb
 $(TOP_DIR)/5_place_chains.txt: $(TOP_DIR)/5_place.odb
+endif
 
 # The chain lengths are read afresh on every run, since the chain files can come from another build.
 check-scan-part: $(SCAN_PART_CHAINS) $(SCAN_PART_NETLIST) $(SCAN_PART_BENCH)

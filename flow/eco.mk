@@ -11,17 +11,13 @@ ECO_SYNTH_DIR := $(BUILD)/eco/synth
 ECO_PART_DIR := $(BUILD)/trk_part_eco
 ECO_TOP_DIR := $(BUILD)/trk_top_eco
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/eco
-ECO_FINAL_FILES := $(foreach dir,$(ECO_PART_DIR) $(ECO_TOP_DIR),$(addprefix $(dir)/8_final.,odb def v spef) \
-  $(dir)/5_place_chains.txt)
-
 # The base rules serve the ECO too: run with these settings they synthesize
 # the patched RTL, and they write the views, run the checks and sign off the
-# ECO layouts. The ECO stages below write the routed databases, which these
-# runs must take as they are.
+# ECO layouts. The ECO stages below write the routed databases, for which
+# ECO_MODE leaves out the base stage rules.
 eco_make = $(MAKE) --no-print-directory ECO_MODE=1 PART_DIR=$(ECO_PART_DIR) TOP_DIR=$(ECO_TOP_DIR) \
   SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-  PART_SIGNOFF_CONFIG=signoff/trk_part_eco.toml TOP_SIGNOFF_CONFIG=signoff/trk_top_eco.toml \
-  $(foreach file,$(ECO_FINAL_FILES),-o $(file))
+  PART_SIGNOFF_CONFIG=signoff/trk_part_eco.toml TOP_SIGNOFF_CONFIG=signoff/trk_top_eco.toml
 
 ifndef ECO_MODE
 

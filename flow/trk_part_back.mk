@@ -35,6 +35,8 @@ $(PART_BACK_FILES): export SDC_FILE := $(abspath $(PART_SDC))
 $(PART_BACK_FILES): export SHIFT_SDC_FILE := $(abspath $(PART_SHIFT_SDC))
 $(PART_BACK_FILES): export REPORT_DIR := $(abspath $(PART_DIR)/reports)
 
+# On the ECO folders (ECO_MODE) the final database comes from the ECO stage.
+ifndef ECO_MODE
 $(PART_DIR)/6_cts.odb $(PART_DIR)/6_cts.def &: $(PART_DIR)/5_place.odb $(PART_DIR)/stamps/6_cts.sum
 	$(call layout_stage,flow/trk_part/cts.tcl,$(PART_DIR)/6_cts,$<)
 	@cat $(PART_DIR)/reports/6_cts_summary.txt
@@ -46,6 +48,7 @@ $(PART_DIR)/7_route.odb $(PART_DIR)/7_route.def &: $(PART_DIR)/6_cts.odb $(PART_
 $(PART_FINAL_STAGE) &: $(PART_DIR)/7_route.odb $(PART_DIR)/stamps/8_final.sum
 	$(call layout_stage,flow/trk_part/finish.tcl,$(PART_DIR)/8_final,$<)
 	@cat $(PART_DIR)/reports/8_final_summary.txt
+endif
 
 part-cts: $(PART_DIR)/6_cts.odb
 part-route: $(PART_DIR)/7_route.odb

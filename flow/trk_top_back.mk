@@ -36,6 +36,8 @@ $(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): private export MACRO_SLOW_LIBS := $(MACRO
 $(TOP_BACK_STAGES:%=$(TOP_DIR)/%.odb): private export MACRO_FAST_LIBS := $(MACRO_FAST_LIBS) \
   $(abspath $(TOP_PART_VIEW_DIR)/trk_part_fast.lib)
 
+# On the ECO folders (ECO_MODE) the final database comes from the ECO stage.
+ifndef ECO_MODE
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/5_place.odb $(TOP_DIR)/stamps/6_cts.sum
 	$(call layout_stage,flow/trk_top/cts.tcl,$(TOP_DIR)/6_cts,$<)
 	@cat $(TOP_DIR)/reports/6_cts_summary.txt
@@ -47,10 +49,13 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_cts.odb $(TOP_DIR)/stamps/7_route.sum
 $(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_route.odb $(TOP_DIR)/stamps/8_final.sum
 	$(call layout_stage,flow/trk_top/finish.tcl,$(TOP_DIR)/8_final,$<)
 	@cat $(TOP_DIR)/reports/8_final_summary.txt
+endif
 
 $(TOP_DIR)/6_cts.def: $(TOP_DIR)/6_cts.odb
 $(TOP_DIR)/7_route.def: $(TOP_DIR)/7_route.odb
+ifndef ECO_MODE
 $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.v $(TOP_DIR)/8_final.spef: $(TOP_DIR)/8_final.odb
+endif
 
 top-cts: $(TOP_DIR)/6_cts.odb
 top-route: $(TOP_DIR)/7_route.odb

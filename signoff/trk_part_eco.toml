@@ -71,12 +71,13 @@ except = ["_48154_", "_48155_"]
 reason = "the channel status operation is added on the routed release 1.1 database, whose floorplan, pins, placement and clock tree stay; the two cells excepted are the old reply logic that the patch leaves without a load, which the ECO removes"
 
 # The patch of the patched synthesis holds 44 cells and touches 123 nets
-# (the specification, section Release 1.2 ECO). Cells keep 25% for repair
-# buffers, and nets three times the touched count for the neighbours that
-# detailed routing moves while it clears spacing.
+# (the specification, section Release 1.2 ECO). Cells keep 50% for the
+# buffers that repair adds where the patch's new loads break a fanout or
+# length limit, and nets three times the touched count for the neighbours
+# that detailed routing moves while it clears spacing.
 [[goal]]
 figure = "cells_added"
-max = 55
+max = 66
 
 [[goal]]
 figure = "nets_rerouted"

@@ -110,7 +110,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["rebuffer2052"]
 reason = "the channel status operation is added on the routed release 1.1 database, whose floorplan, pins, placement and clock tree stay; the cell excepted is a buffer of the operation code's old decode path, which the patch moves to the rewritten code and which the ECO then removes"
 
-# The patch holds 6 cells and touches 27 nets (the specification, section
+# The patch holds 6 cells and touches 24 nets (the specification, section
 # Release 1.2 ECO). Cells allow for up to 18 repair buffers, and nets for
 # three times the touched count.
 [[goal]]
@@ -119,4 +119,4 @@ max = 24
 
 [[goal]]
 figure = "nets_rerouted"
-max = 81
+max = 72

@@ -256,8 +256,17 @@ puts [format "placed: slow setup %.3f, fast hold %.3f" \
   [corner_worst_slack slow max] [corner_worst_slack fast min]]
 
 # repair
-# Slew and fanout repair may buffer the new nets, such as the condition that
-# reaches every changed register, but no start cell is resized or moved.
+# Repair may buffer only the nets that the patch touched, such as the
+# condition that reaches every changed register, and no start cell is
+# resized or moved.
+foreach inst $new_cells {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -265,8 +274,17 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 set before [llength [$block getInsts]]
-repair_design -slew_margin 15 -cap_margin 15
+# the margins of each level's own routing stage
+set electrical_margin [dict get {trk_part 0 trk_top 15} $::env(ECO_LEVEL)]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
@@ -274,13 +292,19 @@ detailed_placement
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+# Repair may also take out buffers that it added, so the new cells are
+# counted again.
+set new_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name]} {
     if {[dict get $start_cells $name] eq "PLACED"} {
       $inst setPlacementStatus PLACED
     }
-  } elseif {[lsearch -exact $new_cells $inst] < 0} {
+  } else {
     lappend new_cells $inst
   }
 }

@@ -668,34 +668,51 @@ def conditional_patch(args, patched, layout, functions, named, patched_points, c
     # condition's bits held most of the time and proved by the solver, takes
     # the place of those bits and keeps the new gates few and fast.
     covered, existing = existing_condition(args, layout, functions, literals, lines, leaves, old_cones, old_defined)
-    ones = [layout.pins[inst]["Q"] for inst, value in literals.items() if value and inst not in covered]
-    zeros = [layout.pins[inst]["Q"] for inst, value in literals.items() if not value and inst not in covered]
-    if existing is not None:
-        ones.insert(0, existing)
-    # a single bit at 0 joins the last AND as the inverted input of a NOR
-    last_zero = zeros.pop() if len(zeros) == 1 and ones else None
-    groups = []
-    for index in range(0, len(zeros), 4):
-        chunk = zeros[index:index + 4]
-        cell = {1: "sg13g2_inv_1", 2: "sg13g2_nor2_1", 3: "sg13g2_nor3_1", 4: "sg13g2_nor4_1"}[len(chunk)]
-        groups.append(gate(cell, list(zip(["A", "B", "C", "D"], chunk))))
-    terms = ones + groups
-    while len(terms) > 1:
-        chunk, terms = terms[:4], terms[4:]
-        if len(chunk) == 1:
-            terms.append(chunk[0])
-            continue
-        cell = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}[len(chunk)]
-        terms.append(gate(cell, list(zip(["A", "B", "C", "D"], chunk))))
-    enable = terms[0]
-    if last_zero is not None:
-        enable = gate("sg13g2_nor2b_1", [("A", last_zero), ("B_N", enable)])
+
+    # The register bits settle early in the cycle and the reused decode late,
+    # so the bits are ANDed apart and the decode joins only the last gate.
+    def register_term(excluded):
+        ones = [layout.pins[inst]["Q"] for inst, value in literals.items()
+                if value and inst not in covered and inst not in excluded]
+        zeros = [layout.pins[inst]["Q"] for inst, value in literals.items()
+                 if not value and inst not in covered and inst not in excluded]
+        terms = list(ones)
+        for index in range(0, len(zeros), 4):
+            chunk = zeros[index:index + 4]
+            cell = {1: "sg13g2_inv_1", 2: "sg13g2_nor2_1", 3: "sg13g2_nor3_1", 4: "sg13g2_nor4_1"}[len(chunk)]
+            terms.append(gate(cell, list(zip(["A", "B", "C", "D"], chunk))))
+        while len(terms) > 1:
+            chunk, terms = terms[:4], terms[4:]
+            if len(chunk) == 1:
+                terms.append(chunk[0])
+                continue
+            cell = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}[len(chunk)]
+            terms.append(gate(cell, list(zip(["A", "B", "C", "D"], chunk))))
+        return terms[0] if terms else None
+
+    def with_decode(term):
+        if existing is None:
+            return term
+        if term is None:
+            return existing
+        return gate("sg13g2_and2_1", [("A", existing), ("B", term)])
+
+    enable = with_decode(register_term(()))
 
     # the rewritten bits
+    # A bit that the condition holds at 1 and the rewrite sets to 0 reads
+    # bit & !(condition without that bit), one AOI gate behind the decode.
     rewritten_nets = {}
     for inst, value in rewritten.items():
         source = layout.pins[inst]["Q"]
-        if value:
+        if not value and literals.get(inst) == 1 and existing is not None:
+            rest = register_term((inst,))
+            inverted = gate("sg13g2_inv_1", [("A", source)])
+            if rest is None:
+                rewritten_nets[inst] = gate("sg13g2_nor2_1", [("A", existing), ("B", inverted)])
+            else:
+                rewritten_nets[inst] = gate("sg13g2_a21oi_1", [("A1", existing), ("A2", rest), ("B1", inverted)])
+        elif value:
             rewritten_nets[inst] = gate("sg13g2_or2_1", [("A", enable), ("B", source)])
         else:
             rewritten_nets[inst] = gate("sg13g2_nor2b_1", [("A", enable), ("B_N", source)])
