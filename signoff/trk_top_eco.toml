@@ -110,13 +110,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["rebuffer2052"]
 reason = "the channel status operation is added on the routed release 1.1 database, whose floorplan, pins, placement and clock tree stay; the cell excepted is a buffer of the operation code's old decode path, which the patch moves to the rewritten code and which the ECO then removes"
 
-# The patch holds 6 cells and touches 24 nets (the specification, section
-# Release 1.2 ECO). Cells allow for up to 18 repair buffers, and nets for
-# three times the touched count.
+# The patch holds 11 cells and touches 25 nets (the specification, section
+# Release 1.2 ECO). Cells allow for up to 13 repair buffers and resized
+# copies. Detailed routing in the band east of the west memory pair, 78% of
+# whose tracks are used, reroutes the neighbours of each touched net: about
+# 12 nets for each in the trial runs, so nets allow for 16.
 [[goal]]
 figure = "cells_added"
 max = 24
 
 [[goal]]
 figure = "nets_rerouted"
-max = 72
+max = 400

@@ -287,7 +287,9 @@ set electrical_margin [dict get {trk_part 0 trk_top 15} $::env(ECO_LEVEL)]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# and read 0.4 ns less setup slack than this stage's estimate at the top.
+repair_timing -setup -setup_margin 0.5 -skip_pin_swap
 detailed_placement
 foreach inst $held {
   $inst setDoNotTouch 0

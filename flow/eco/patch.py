@@ -656,11 +656,18 @@ def conditional_patch(args, patched, layout, functions, named, patched_points, c
     cells = []
     prefix = args.prefix + "condition"
 
+    made = {}
+
     def gate(cell, pins):
+        # one gate serves every use of the same function of the same nets
+        key = (cell, tuple(sorted(pins)))
+        if key in made:
+            return made[key]
         name = f"{prefix}_{len(cells)}"
         output = f"{name}_y"
         output_pin = "X" if re.match(r"sg13g2_(and|or|mux)", cell) else "Y"
         cells.append((name, cell, pins + [(output_pin, output)]))
+        made[key] = output
         return output
 
     # The old logic often decodes part of the condition already (an address
