@@ -91,7 +91,25 @@ top record-6 signoff              b54953f     sign-off         +0.802    0.000  
 part release-1.1 signoff          dd0df33     sign-off         +0.568    0.000    +0.047  0         0      612,690
 top release-1.1 signoff           dd0df33     sign-off         +0.802    0.000    +0.054  0         0      379,257
 top DRC, extra rules              b54953f     sign-off (drc)   --        --       --      --        0      379,257
+part-eco-1, no repair             de37e13     fill             +0.685    0.000    +0.051  0         0      613,142
+part-eco-1 signoff (fail)         de37e13     sign-off         +0.568    0.000    +0.045  0         0      613,142
+top-eco-1, synthesis cones        de37e13     global route     --        --       --      106,617   --     --
+top-eco-2, old logic copies       de37e13+    detailed route   -1.380    --       +0.079  7,072     2,439  --
+top-eco-3, rewrite, AND tree      2985fec+    fill             +0.162    0.000    +0.072  0         0      --
+top-eco-3 signoff slack (fail)    2985fec+    sign-off         -0.234    --       +0.053  0         0      --
+top-eco-4, AOI                    9c23645     fill             +0.707    0.000    +0.072  0         0      --
+top-eco-4 signoff slack           9c23645     sign-off         +0.297    0.000    +0.054  0         0      --
+part-eco-2, repair                a410b6d     fill             +0.685    0.000    +0.051  0         0      613,280
+top-eco-5, shared gates           a410b6d     fill             +0.745    0.000    +0.072  0         0      379,402
+top-eco-5 signoff slack           a410b6d     sign-off         +0.344    0.000    +0.054  0         0      379,402
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
+
+The ECO rows (release 1.2) ran on release 1.1's routed databases in build/w14, a copy of the release
+1.1 build. A commit with + ran scripts that followed it and were committed later (top-eco-2's patch
+scripts before 2985fec, top-eco-3's repair before 9c23645). top-eco-2's WNS and hold are the
+global-route estimate, and the runs record runs/eco_1_2.rst gives the three top
+approaches. The signoff rows of the ECO trials ran the slack and electrical checks only, except
+part-eco-1's whole run.
 
 The back-end stage scripts were not yet committed at b592268; the rows from
 part-cts-1 to signoff whole-2 ran them from the working tree. The rows from
@@ -152,3 +170,5 @@ Records
 * `boundary_timing.rst`: the partition's output loads and buffers, a timing
   view for each corner, the extraction that sign-off reads, the kit's
   Liberty in sign-off, and the boundary paths before and after.
+* `eco_1_2.rst`: the release 1.2 ECO of both levels, the three approaches at
+  the top, the cells and nets it changed, and release 1.2 against release 1.1.
