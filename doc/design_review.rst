@@ -484,6 +484,9 @@ ports can catch it. The numbers are those of the draw.
        the phase that it writes is first read at offset 54 (*Filter numerics*, section Update
        schedule). Every value that leaves the filter is the same.
 
+The draws of release 1.2's ECO configurations, on the patched RTL, keep the same survivors at both
+levels (26 and 28 of 30, 20 of 20 in control logic), and none of them lies in the changed logic.
+
 Two mutants of the partition's own draw survive, with 28 caught out of 30 against the same bar. Neither
 changes a partition port in any state that the top can reach. Each was simulated on the mutated RTL
 through the eleven bench runs, with every port of the four partitions compared at each rising edge

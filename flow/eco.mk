@@ -113,7 +113,7 @@ eco: eco-part eco-top
 define eco_picture
 $1/eco.png $1/eco_zoom.png &: $1/8_final.def $1/13_eco_route.odb flow/eco/picture.tcl
 	DEF_FILE=$1/8_final.def ADDED_FILE=$1/reports/eco_added.txt IMAGE_FILE=$1/eco.png \
-	  ZOOM_IMAGE_FILE=$1/eco_zoom.png IMAGE_WIDTH=900 MACRO_LEFS="$2" QT_QPA_PLATFORM=offscreen \
+	  ZOOM_IMAGE_FILE=$1/eco_zoom.png IMAGE_WIDTH=600 MACRO_LEFS="$2" QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_init -no_splash flow/eco/picture.tcl > $1/logs/eco_picture.log 2>&1 \
 	  || (tail -5 $1/logs/eco_picture.log; false)
 endef
