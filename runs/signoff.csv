@@ -17,6 +17,24 @@ trk_part,setup_slack_ns,0.568089
 trk_part,synth_cells,28890
 trk_part,timed_endpoints,21488
 trk_part,wire_length_um,2.57455e+06
+trk_part_eco,bench_burst_cycles,4131
+trk_part_eco,bench_burst_end_ns,665054
+trk_part_eco,bench_burst_start_ns,537699
+trk_part_eco,bench_latency_cycles,62
+trk_part_eco,bench_partition_major_cycles,15855
+trk_part_eco,bench_update_interval_cycles,32
+trk_part_eco,cell_area_um2,613280
+trk_part_eco,core_area_um2,1.71863e+06
+trk_part_eco,die_area_um2,1.74341e+06
+trk_part_eco,excepted_endpoints,0
+trk_part_eco,exceptions,4
+trk_part_eco,hold_slack_ns,0.045357
+trk_part_eco,period_ns,8.695
+trk_part_eco,power_mw,7.93306
+trk_part_eco,setup_slack_ns,0.567941
+trk_part_eco,synth_cells,28981
+trk_part_eco,timed_endpoints,21488
+trk_part_eco,wire_length_um,2.57995e+06
 trk_top,bench_burst_cycles,4131
 trk_top,bench_burst_end_ns,665054
 trk_top,bench_burst_start_ns,537699
@@ -36,3 +54,22 @@ trk_top,setup_slack_ns,0.801544
 trk_top,synth_cells,13842
 trk_top,timed_endpoints,22153
 trk_top,wire_length_um,3.66849e+06
+trk_top_eco,bench_burst_cycles,4131
+trk_top_eco,bench_burst_end_ns,665054
+trk_top_eco,bench_burst_start_ns,537699
+trk_top_eco,bench_latency_cycles,62
+trk_top_eco,bench_partition_major_cycles,15855
+trk_top_eco,bench_update_interval_cycles,32
+trk_top_eco,cell_area_um2,379402
+trk_top_eco,core_area_um2,9.31784e+06
+trk_top_eco,die_area_um2,9.45717e+06
+trk_top_eco,excepted_endpoints,6842
+trk_top_eco,exceptions,12
+trk_top_eco,hold_slack_ns,0.054103
+trk_top_eco,max_delays_ns,68.695
+trk_top_eco,period_ns,8.695
+trk_top_eco,power_mw,35.4383
+trk_top_eco,setup_slack_ns,0.344271
+trk_top_eco,synth_cells,13853
+trk_top_eco,timed_endpoints,22154
+trk_top_eco,wire_length_um,3.67121e+06
