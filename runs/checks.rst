@@ -76,3 +76,58 @@ registers while the flat mean also holds the partitions' registers.
 
 The memory inventory of the final netlists gives twelve RM_IHPSG13_1P_512x64_c2_bm_bist (two in each
 partition, four in the top's own netlist) and no 1024x64.
+
+Release 1.2
+-----------
+
+``make checks`` ran on the ECO layouts of release 1.2 as the last step of ``make signoff``, in the
+record build of a410b6d (build/rec12) and in the release build (build/rel12), after the ECO
+configurations' whole sign-off runs. Before them ``make eco-equivalence`` proved both ECO netlists
+equal to the patched RTL, and ``make eco-equivalence-bad`` showed release 1.1's routed top failing
+that proof (NOT-EQUIVALENT). The figures below are the record build's; the release build's lines are
+in runs/release_1_2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - check
+     - result
+     - figure
+   * - four-state reset simulation, patched RTL and its synthesis
+     - PASS
+     - 35 control outputs known after both resets
+   * - scan shift, ECO partition and ECO top
+     - PASS
+     - 6 chains of 4,787 flops and 32 chains of 22,447 flops, in release 1.1's order
+   * - partition utilization, routed
+     - PASS
+     - 53.15%
+   * - grid currents, partition and top
+     - PASS
+     - worst 18.6% and 22.8% of the limit, on Metal1
+   * - TM2.bR
+     - PASS
+     - widest TopMetal2 line 4.80 um
+   * - flat timing, four partitions, extracted
+     - PASS
+     - func: slow setup +0.343 ns, fast hold +0.076 ns (release 1.1: +0.568, +0.075)
+   * - boundary paths, view against flat
+     - PASS
+     - -0.007 ns slow, +0.000 ns fast
+   * - floorplans, routed partition and top
+     - PASS
+     - every item, outline 1.1e
+   * - views: top LEF, top Liberty at slow and fast
+     - PASS
+     - 394 pins; 772 port figures within 20 ps
+   * - delivered SDC
+     - PASS
+     - every port and register within 0.001 ns of the flow
+   * - GDS structures
+     - PASS
+     - 219 in the partition, 236 in the top, each once
+
+Flat timing's worst setup slack between registers is now the top's (+0.343 ns, the rewritten decode
+path), where in release 1.1 it was the partition's. ``make checks-bad`` was not run on release 1.2's
+build; its planted faults are those of release 1.1, whose run caught all 28.
