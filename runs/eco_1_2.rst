@@ -33,13 +33,14 @@ acts on.
      - 11 (condition and rewrite of the operation code)
    * - repair cells on the touched nets
      - 19 buffers (two fanouts of 9, long new wires)
-     - @TOP_REPAIR@
+     - 4 buffers (two fanout repairs of the condition, two by timing repair, which also upsized three
+       patch cells)
    * - cells added, removed, resized, moved (sign-off frozen)
-     - @PART_FROZEN@
-     - @TOP_FROZEN@
+     - 63, 2, 0, 0
+     - 15, 1, 0, 0
    * - nets touched by the stage, and rerouted (sign-off)
-     - @PART_NETS@
-     - @TOP_NETS@
+     - 142, 287
+     - 25, 310
    * - detailed-route violations, antenna violations after the stage
      - 0, 0
      - 0, 0
@@ -73,7 +74,7 @@ file's cells sit in it. The first two approaches failed there, each at a stage t
        global route, and detailed routing left 2,439 violations after 9 rounds, 92% of them at x = 500
        to 800 um, y = 200 to 300 um.
    * - rewrite of the operation code that the decode reads (release 1.2)
-     - 11 and @TOP_REPAIR_SHORT@
+     - 11 and 4
      - 0 violations. With the condition as one AND tree the sign-off setup slack was -0.234 ns; with
        the register bits ANDed apart and the address decode joining one AOI gate, +0.297 ns; with one
        gate for each function, +0.344 ns.
@@ -86,14 +87,101 @@ only the nets that the patch touched.
 Before and after
 ----------------
 
-@TABLE@
+Sign-off figures of release 1.1 (release run, build/rel11) and of release 1.2 (release run,
+build/rel12). Setup is at the slow corner and hold at the fast corner. Power is the workload's at the
+typical corner, the top's for all levels. The antenna check found no violation in any of these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 17 17
+
+   * - figure
+     - trk_part 1.1
+     - trk_part 1.2
+     - trk_top 1.1
+     - trk_top 1.2
+   * - setup slack
+     - +0.568 ns
+     - +0.568 ns
+     - +0.802 ns
+     - +0.344 ns
+   * - hold slack
+     - +0.047 ns
+     - +0.045 ns
+     - +0.054 ns
+     - +0.054 ns
+   * - power
+     - 7.932 mW
+     - 7.933 mW
+     - 35.430 mW
+     - 35.438 mW
+   * - wire length
+     - 2,574,549 um
+     - 2,579,946 um
+     - 3,668,493 um
+     - 3,671,213 um
+   * - vias
+     - 312,134
+     - 313,010
+     - 225,104
+     - 225,876
+   * - cells placed, cell area
+     - 38,047, 612,690 um2
+     - 38,108, 613,280 um2
+     - 21,815, 379,257 um2
+     - 21,832, 379,402 um2
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - static IR drop
+     - 0.032% (0.38 mV)
+     - 0.032% (0.38 mV)
+     - 0.034% (0.41 mV)
+     - 0.034% (0.41 mV)
+
+The top's setup slack falls because the rewritten operation code reaches the register file's decode
+one AOI gate and two register-side gates later than the code itself did. Its worst path runs from
+u_apb_target.reg_wdata[0] through the condition to u_regs.reg_rdata[23]. The partition's worst hold
+path starts at the rst_n input port in both releases (at u_obs_fifo.read_pointer[0] in release 1.2,
+u_filter.fire_d2[68] in release 1.1), away from the patch, and its slack moved by 1.5 ps.
 
 Sign-off
 --------
 
-@SIGNOFF@
+The record run (``make signoff SIGNOFF_FLAGS=--record TOOL_THREADS=8`` in a fresh build of a clean
+checkout of a410b6d, build/rec12) ended in trk_top's sign-off, where Yosys crashed inside the mutant
+check while it read the RTL (a segmentation fault in its OPT_CLEAN pass, a stack overflow by its
+address; the same check passed in every other run). The run was resumed from there with
+``make top-signoff``, ``make eco-views``, the ECO partition's sign-off and ``make eco-run
+ECO_TARGETS=top-signoff`` and ``make eco-checks``, each with --record. A first resume under a lower
+shell stack limit stopped sign-off's own stack setting (prlimit) and was discarded. The ECO databases of
+that build are byte for byte those of the trial build (build/w14).
+
+::
+
+  SIGNOFF PASS trk_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS trk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS trk_part_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS trk_top_eco: 31 passed; not applicable: rebuilt, faults, record
+  PASS  frozen       7 of 7 items passed            (trk_top_eco; frozen.except allows 1 change)
+  PASS  levels       1 of 1 items passed            (trk_top_eco reads trk_part_eco's passing run)
+  PASS  goals        5 of 5 items passed            (trk_top_eco)
+
+The release run's lines are in runs/release_1_2.rst.
 
 Unchecked or open
 -----------------
 
-@OPEN@
+* The top's setup slack is +0.344 ns against release 1.1's +0.802 ns, and flat timing's between
+  registers +0.343 ns against +0.568 ns. Both pass, but the ECO spent 0.46 ns of the top's margin on
+  the rewritten decode path.
+* The partition's hold slack is +0.045 ns against +0.047 ns, on an rst_n input path away from the
+  patch.
+* The patch tool takes the changed registers from flow/eco/LEVEL.changed. Every other register is
+  compared on 65,536 random patterns and on the solver's witnesses, not proved; the equivalence check
+  and sign-off's equiv prove each ECO netlist whole.
+* The kit's extra DRC rules were not run on release 1.2's top (the top's configuration runs the main
+  rules, as for release 1.1); the partition's runs include them.
+* ``make checks-bad`` was not run on the ECO layouts.
