@@ -14,11 +14,13 @@ one folder a level, with the memory inventory of both final netlists beside them
 (memory_inventory.txt). ``make handoff-base`` writes release 1.1's views in the same form to
 build/handoff_base.
 
-Release 1.2 changes only cells and wires inside each level. The die, the pins, the LEF abstracts, the
-supply pins and the delivered SDC are those of release 1.1, and the scan chains and the memory inventory
-are unchanged. The GDS, DEF, netlist, SPEF and Liberty views are new. The partition gains 44 cells near
-its channel-access logic and the top 15 cells at its register file (the specification, section Release
-1.2 ECO), so the Liberty arcs of the ports move by at most the figures in the release record.
+Release 1.2 changes only cells and wires inside each level. The die, the pins and their shapes, the
+supply pins, the partition's LEF, the scan chains and the memory inventory are those of release 1.1.
+The top's LEF differs only in the antenna figures of eight pins whose nets were routed again, and the
+delivered SDC only in the register that each port delay names as its reference pin, with the same
+delays. The GDS, DEF, netlist, SPEF and Liberty views are new. The partition gains 63 cells near its
+channel-access logic and the top 15 at its register file (runs/eco_1_2.rst, and the specification,
+section Release 1.2 ECO).
 
 .. list-table::
    :header-rows: 1
