@@ -36,7 +36,7 @@ The verdict lines, as the command printed them in the release run::
   SIGNOFF PASS trk_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS trk_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The whole printed output of each release run is in signoff_trk_part.txt and signoff_trk_top.txt.
+The whole printed output of each release run was in signoff_trk_part.txt and signoff_trk_top.txt, as committed at c75a173. Those files now hold release 1.2's release run of the same configurations.
 
 Figures
 -------
