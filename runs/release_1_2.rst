@@ -90,6 +90,7 @@ the patched RTL (eqcheck, exit 0, EQUIVALENT). Lines of the release run:
   utilization: PASS, 53.15% on the routed partition, against 51.5% to 54.5%
   grid currents: PASS, 423388 resistors within their DC limits, worst 18.6% of the limit on Metal1
   grid currents: PASS, 564184 resistors within their DC limits, worst 22.8% of the limit on Metal1
+  tm2 spacing: PASS, no TopMetal2 shape within 5 um of a line wider than 5 um over more than 50 um
   flat timing: PASS, mode func, 4 partitions, extracted parasitics, between registers:
     slow setup 0.343 ns, slow hold 0.277 ns, fast setup 5.247 ns, fast hold 0.076 ns
   partition floorplan: PASS, 32 items on the routed trk_part.def
