@@ -80,7 +80,7 @@ Project checks on the ECO layouts
 ---------------------------------
 
 ``make eco-checks`` ran last in both runs and passed. Its first step proved both ECO netlists equal to
-the patched RTL (eqcheck, exit 0, EQUIVALENT). Lines of the release run:
+the patched RTL (the equivalence check, exit 0, EQUIVALENT). Lines of the release run:
 
 ::
 
