@@ -102,6 +102,14 @@ top-eco-4 signoff slack           9c23645     sign-off         +0.297    0.000  
 part-eco-2, repair                a410b6d     fill             +0.685    0.000    +0.051  0         0      613,280
 top-eco-5, shared gates           a410b6d     fill             +0.745    0.000    +0.072  0         0      379,402
 top-eco-5 signoff slack           a410b6d     sign-off         +0.344    0.000    +0.054  0         0      379,402
+part record-7 signoff             a410b6d     sign-off         +0.568    0.000    +0.047  0         0      612,690
+top record-7 signoff (resumed)    a410b6d     sign-off         +0.802    0.000    +0.054  0         0      379,257
+part-eco record signoff           a410b6d     sign-off         +0.568    0.000    +0.045  0         0      613,280
+top-eco record signoff            a410b6d     sign-off         +0.344    0.000    +0.054  0         0      379,402
+part release-1.2 base signoff     d676078     sign-off         +0.568    0.000    +0.047  0         0      612,690
+top release-1.2 base signoff      d676078     sign-off         +0.802    0.000    +0.054  0         0      379,257
+part-eco release-1.2 signoff      d676078     sign-off         +0.568    0.000    +0.045  0         0      613,280
+top-eco release-1.2 signoff       d676078     sign-off         +0.344    0.000    +0.054  0         0      379,402
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The ECO rows (release 1.2) ran on release 1.1's routed databases in build/w14, a copy of the release
