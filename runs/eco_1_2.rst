@@ -182,6 +182,8 @@ Unchecked or open
 * The patch tool takes the changed registers from flow/eco/LEVEL.changed. Every other register is
   compared on 65,536 random patterns and on the solver's witnesses, not proved; the equivalence check
   and sign-off's equiv prove each ECO netlist whole.
-* The kit's extra DRC rules were not run on release 1.2's top (the top's configuration runs the main
-  rules, as for release 1.1); the partition's runs include them.
+* The top's configuration runs the kit's main DRC rules, as for release 1.1. The extra rules passed on
+  release 1.2's top GDS in a separate run of a copy of trk_top_eco.toml with extra_rules = true and
+  --only drc in build/rel12 (``PASS  drc  3 of 3 items passed, 1366 s``); the partition's runs include
+  them.
 * ``make checks-bad`` was not run on the ECO layouts.

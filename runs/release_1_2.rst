@@ -107,7 +107,8 @@ What the release bars leave out
 -------------------------------
 
 * The top's configuration runs the kit's main DRC rules, as release 1.1's does; the partition's runs
-  include the extra rules. The extra rules on release 1.2's top GDS are listed in runs/eco_1_2.rst.
+  include the extra rules. A copy of trk_top_eco.toml with extra_rules = true, run with --only drc on
+  the release build's top GDS, passed (3 of 3 items, 1,366 s).
 * Density rules and metal fill were not run at either level.
 * ``make checks-bad`` was not run on the ECO build; release 1.1's run caught all 28 planted faults.
 * The rtl check rests on random cycles for 821 of the partition's compare points (the multiplier
