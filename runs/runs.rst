@@ -110,6 +110,7 @@ part release-1.2 base signoff     d676078     sign-off         +0.568    0.000  
 top release-1.2 base signoff      d676078     sign-off         +0.802    0.000    +0.054  0         0      379,257
 part-eco release-1.2 signoff      d676078     sign-off         +0.568    0.000    +0.045  0         0      613,280
 top-eco release-1.2 signoff       d676078     sign-off         +0.344    0.000    +0.054  0         0      379,402
+top-eco DRC, extra rules          d676078     sign-off (drc)   --        --       --      --        0      379,402
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The ECO rows (release 1.2) ran on release 1.1's routed databases in build/w14, a copy of the release
