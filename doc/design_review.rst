@@ -9,8 +9,11 @@ build (commit d3d1923), and F1 to F8 from a review of release 1.1's floorplan, w
 requirements and the changed section Floorplan of the specification. E1 to E12 come from a review of
 release 1.2's channel status operation, whose reader had only the requirements and the changed sections
 APB3 port, Requests that meet and the partition's channel operations of the interface specification,
-and E13 and E14 were found while the testbench run for that operation was written. Each failing case is stated
-as it was found, against the plan or specification of that time.
+and E13 and E14 were found while the testbench run for that operation was written. M1 to M12 come from a
+review of release 1.4's metal revision, whose reader had only the requirements and the changed sections
+Lock flags and Command word of *Filter numerics*, Register map of the interface specification, Start-up
+of the integration notes, and Verification and Release 1.4 metal revision of the specification. Each
+failing case is stated as it was found, against the plan or specification of that time.
 
 The review recomputed these budgets and found them to hold: the SRAM read path (6.82 ns with derate,
 about 0.8 ns left with an early SRAM clock), the 24x24 multiplier stage (about 4.6 ns), the ascending
@@ -447,6 +450,124 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
      - The text gives the 64 cycles and where they end. The RTL is unchanged, and the refusal is the
        safe side.
      - bench run chan_status (a drop swept across the last write-back cycle must read 110)
+   * - M1
+     - The reset runs listed an ID read and strobes in the second and third cycles after rst_n, but no
+       correlation, AXI4 read, strobe or DROPS read in the first clk cycle after it, so those accesses
+       had no tested outcome.
+     - serious
+     - None needed in the design. *Interface specification*, section Resets (rst_n alone), gives the
+       outcome: an access offered from the first cycle is taken once its ready rises, a correlation is
+       dropped and counted, and a strobe counts only after it has been sampled low. The bench already
+       offered a correlation, an AXI4 read and an APB write from the first cycle, with the strobe high
+       across the end of rst_n, and the run table now lists them.
+     - bench runs reset_clk (DROPS read back after the first-cycle drop), reset_both
+   * - M2
+     - After a strobe and some drops, presetn alone: the register map gave STATUS and DROPS a reset
+       value of 0, while they hold clk-domain state that presetn does not reset. A DROPS or
+       PART_STATUSp read during rst_n seemed to wait for partitions in reset.
+     - serious
+     - The register map predates release 1.4 and did not say which reset its column meant. It now
+       gives the values after rst_n, says that presetn alone leaves the registers as they were and
+       that ID is a constant. The read during rst_n needs no fix, because section Resets (rst_n
+       alone) completes every access from the second pclk edge after rst_n falls with apb_pslverr.
+     - bench run reset_apb (STATUS bit 1 read as 1 after presetn), reset_clk (access refused during
+       a long rst_n). DROPS across presetn is not covered, since reset_apb has no drops.
+   * - M3
+     - Nothing said what rst_n, presetn or both do to the lock count in word 7, to a word 7 write cut
+       short, to the enables and to the observation table, while zero_gain checks the flags at the
+       first updates after each reset.
+     - moderate
+     - None needed. *Interface specification*, section Resets, says that rst_n leaves the state
+       memories and observation buffers undefined because a reset can cut a write short, clears the
+       enables and requires every channel to be initialized again, and that presetn leaves updates
+       undisturbed. The lock count is a field of word 7 (*Filter numerics*, section Fixed-point
+       formats).
+     - bench run zero_gain (channels initialized again after rst_n, counts read back after each
+       reset)
+   * - M4
+     - Start-up wrote one common word 7 described as amplitude and profile index. A word 7 copied from
+       a locked channel (count 15) seeds phase lock for the first five commands of a new channel.
+     - moderate
+     - Start-up names the lock count in word 7, with its field in *Filter numerics*, and requires it
+       at 0 in every word 7 written for a channel that starts to track. Channel operations names the
+       field as well.
+     - bench run zero_gain (flags follow counts written into word 7)
+   * - M5
+     - ID reads 0x54524B01 in releases 1.0 to 1.3, yet the integration notes said that software reads
+       ID to know which release it drives.
+     - moderate
+     - The register map says that ID tells release 1.4 from the earlier releases only, that operation
+       6 tells releases 1.2 and 1.3 from 1.0 and 1.1, and which releases behave alike. The
+       integration notes refer to it.
+     - bench runs apb and reset_clk, reset_apb, reset_both (ID), apb of release 1.1 (operation 6
+       refused)
+   * - M6
+     - "Two epochs earlier, two epochs longer" holds only for a count that moves one way. A count
+       that moves between 10 and 11 shows phase lock in every command of release 1.4 and in none of
+       release 1.3, a stored 11 and a pass give the flag in the same epoch in both, and a count that
+       falls from 11 never had it in release 1.3.
+     - moderate
+     - *Filter numerics*, section Lock flags, says that the flags differ exactly when the new count
+       is 10 or 11, and gives the two-update figure only for counts that rise or fall by one each
+       epoch.
+     - bench run zero_gain (counts 9 to 13 both ways), which fails on release 1.2's RTL
+   * - M7
+     - The change reaches command bit 0 and observation beat 1 bit 15, but the reviewed sections did
+       not define the command word or the beat, nor which update the observation bit reflects.
+     - moderate
+     - Mostly answered. *Interface specification*, sections NCO command output and Observation table
+       and measurement strobe, define both words and refer to *Filter numerics*. Observation words
+       now says that bit 15 is the phase lock flag of the same update as its command, and the command
+       table speaks of the update's flags rather than a lock test.
+     - bench runs zero_gain (command flags) and workload, axi (observation beats against the model)
+   * - M8
+     - The specification did not show that a metal-only ECO can make the change (the new threshold
+       needs one more term, and the ID constant is folded into read logic), nor which cells carry
+       it, how it is proved, or how release 1.3's database is rebuilt.
+     - moderate
+     - Section Release 1.4 metal revision names the spare gates at each level (six at the
+       partition, three at the top) and the registers that they feed, says that make rebuilds release
+       1.3 from release 1.2's layouts, and gives the proofs.
+     - equivalence check of both final netlists against the patched RTL (make metal-equivalence),
+       release 1.3's netlists failing it (make metal-equivalence-bad), layers changed (make
+       metal-layers)
+   * - M9
+     - The reset runs did not show every condition of the requirements: reset_clk and reset_apb
+       reset at fixed points rather than from a random start state, and no run sweeps rst_n across a
+       register read or a DROPS or PART_STATUSp read, whose status request crosses to the partitions.
+     - moderate
+     - Predates release 1.4, whose change adds only the ID reads. The rest was misread from the run
+       table: reset_both runs at both minimum lengths and sweeps both resets across a register write,
+       reset_clk sweeps rst_n across a register write and a channel read, and reset_apb sweeps presetn
+       across four kinds of access. The missing sweeps and random starts are left open, because every
+       one of the twelve runs that sign-off allows is in use.
+     - bench runs reset_clk, reset_apb, reset_both. The rst_n sweeps across register and status
+       reads are not covered.
+   * - M10
+     - The command word table said "lock count 10 or more", which reads as the stored count, while a
+       stored 9 and a pass give a new count of 10 and set bit 0.
+     - minor
+     - Lock flags defines the new lock count as the count that the update writes back to word 7 and
+       sets both flags from it. The command word table refers to it for both flags.
+     - bench run zero_gain (flags against the count read back after the update)
+   * - M11
+     - The lock checks covered counts 8 to 13 only: not a count held at 15 on a pass or at 0 on a fail
+       (a wrap would raise phase lock), nor the frequency flag at 3 and 4. They also run inside
+       zero_gain.
+     - minor
+     - zero_gain adds counts 2 up to 7, 4 down to 0 and held there, and 11 up to 15 and held there,
+       in every partition, and fails unless its checks reach both edges of each flag and both held
+       ends. It fails on RTL whose count wraps at 15, on a frequency threshold of 3, and with the
+       earlier script. The name stays, since sign-off allows twelve runs and all are in use, and a
+       new name would change the run list of every sign-off configuration.
+     - bench run zero_gain
+   * - M12
+     - The phase lock threshold was given in five places, the earlier one in four and the ID value in
+       four.
+     - minor
+     - The thresholds are given only in *Filter numerics*, section Lock flags, and the ID value only
+       in the register map. Other sections refer to them.
+     - none needed (text)
 
 Surviving mutants
 -----------------

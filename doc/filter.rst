@@ -233,10 +233,17 @@ Lock flags
 
 The lock test projects the raw correlation on the predicted phase, p = I·c + Q·s and q = Q·c − I·s.
 An epoch passes when p > 0 and 2\|q\| ≤ p, that is, a phase error within 26.6 degrees. The lock count
-in word 7 goes up by one on a pass and down by one otherwise, between 0 and 15. The frequency lock
-flag is set when the new count is 4 or more, and the phase lock flag when it is 12 or more. A
-tracked channel at 35 dB-Hz passes about 70% of epochs and stays near 15, and a channel with a random
-phase passes about 15% and falls to 0.
+in word 7 goes up by one on a pass and down by one otherwise. It stays at 15 on a pass and at 0 on a
+fail. The new lock count, which the update writes back to word 7, sets both flags of the update. The
+frequency lock flag is set when the new count is 4 or more, and the phase lock flag when it is 10 or
+more. A tracked channel at 35 dB-Hz passes about 70% of epochs and stays near 15, and a channel with a
+random phase passes about 15% and falls to 0.
+
+Releases 1.0 to 1.3 set the phase lock flag from a new count of 12 or more, so their flag differs from
+release 1.4's exactly when the new count is 10 or 11. A channel whose count rises by one each epoch
+shows phase lock two updates earlier in release 1.4, and one whose count falls by one each epoch keeps
+it two updates longer. A channel whose count moves between 10 and 11 shows phase lock in every command
+in release 1.4 and in none in the earlier releases.
 
 Reciprocal
 ----------
@@ -358,10 +365,10 @@ The command for a channel is formed after the Q update.
      - as in the correlation
    * - [1]
      - frequency lock
-     - lock count 4 or more
+     - flag from the new lock count of this update (see Lock flags)
    * - [0]
      - phase lock
-     - lock count 12 or more
+     - flag from the new lock count of this update (see Lock flags)
 
 Observation words
 -----------------
@@ -388,7 +395,7 @@ Each update writes two words to the observation table, at word addresses 2c (bea
        (cycle/epoch)\ :sup:`2`
    * - 1
      - [15]
-     - phase lock
+     - phase lock flag of this update, as in bit 0 of its command
    * - 1
      - [14:0]
      - epoch tag

@@ -206,12 +206,17 @@ the array up in this order:
 1. Release presetn and rst_n.
 2. For each profile in use, write the seven terms to SHADOW_0 to SHADOW_6 and write the profile index to
    PROF_COMMIT.
-3. Write the common word 7 (amplitude estimate and noise-profile index) to CHAN_WDATA_HI and
-   CHAN_WDATA_LO, and write operation 4 to CHAN_CMD. The access completes after about 1,100 clk cycles,
-   and CHAN_RDATA_LO then reads 512.
+3. Write the common word 7 (amplitude estimate, lock count and noise-profile index, *Filter numerics*,
+   section Fixed-point formats) to CHAN_WDATA_HI and CHAN_WDATA_LO, with the lock count at 0, and write
+   operation 4 to CHAN_CMD. The access completes after about 1,100 clk cycles, and CHAN_RDATA_LO then
+   reads 512.
 4. For each channel that needs another profile or start state, write its words with operation 1.
 5. Enable each channel with operation 2.
 6. Start the correlations.
+
+The lock count of a channel that starts to track must be 0 in every word 7 that software writes, also
+with operation 1. A word 7 copied from a locked channel carries its count, so the new channel would
+show phase lock in its first commands.
 
 Bulk initialization is refused while any correlation is queued or in flight, so it runs before the
 correlator bank starts. A channel that is reinitialized later must first be disabled, and its words are
@@ -225,6 +230,13 @@ CHAN_RDATA_HI reads 0. A status of 0 in bits 1 and 2 means that a write would no
 that cycle. Correlations that the correlator bank still sends for a disabled channel are queued and
 dropped, so a later write can still be refused and is then repeated. Release 1.1 refuses operation 6
 with PSLVERR, which tells the two releases apart.
+
+Release 1.4 is a metal revision of release 1.3 that lowers the phase lock threshold. The flag reaches
+software as command bit 0 and as bit 15 of observation beat 1, and software that acts on it must allow
+for the lock counts at which it differs from the earlier releases (*Filter numerics*, section Lock
+flags). Everything else at the ports and registers is as in release 1.3. The ID register tells release
+1.4 from the earlier releases but cannot tell those apart, so software that must know whether channel
+status is present issues operation 6 (*Interface specification*, section Register map).
 
 Measurement strobe
 ------------------

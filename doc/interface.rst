@@ -272,10 +272,10 @@ NCO command output
      - bits [4:0] of the correlation's epoch tag
    * - [1]
      - frequency lock
-     - 1 when the frequency lock test passes
+     - frequency lock flag of the update
    * - [0]
      - phase lock
-     - 1 when the phase lock test passes
+     - phase lock flag of the update
 
 The units of the frequency word and the phase correction and the rules of the two lock flags are those
 of *Filter numerics*. Commands of one partition leave in the order in which its updates were issued,
@@ -386,8 +386,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x54524B01
-     - design identifier
+     - 0x54524B02
+     - design identifier, a constant (see below)
    * - 0x004
      - STATUS
      - RO
@@ -454,6 +454,36 @@ Register map
      - RO
      - 0
      - [23:0] term t of active profile p (p = 0 to 7, t = 0 to 7, term 7 reads 0)
+
+The reset column gives the value after rst_n. The registers are held in the clk domain, so presetn
+alone leaves them as they were (see Resets).
+
+The ID register reads "TRK" in its upper three bytes and a revision in the lowest byte. Releases 1.0 to
+1.3 read revision 1, and release 1.4 is the first to change it. ID therefore tells release 1.4 from the
+earlier releases but cannot tell those apart. Software that must know whether channel status is present
+issues operation 6, which releases 1.0 and 1.1 refuse. The releases that share a row below differ only
+in their layout and behave alike at the ports and registers.
+
+.. list-table:: Releases at the ports and registers
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - release
+     - revision
+     - operation 6
+     - behaviour
+   * - 1.0, 1.1
+     - 1
+     - refused
+     - the base design
+   * - 1.2, 1.3
+     - 1
+     - channel status
+     - the base design with channel status
+   * - 1.4
+     - 2
+     - channel status
+     - as release 1.3, with the lower phase lock threshold of *Filter numerics*, section Lock flags
 
 Fields that are not listed in a register read 0 and are ignored on write. PART_STATUSp holds the low
 half of partition p's status word (see Partition ports), so it reads 0 when the partition is idle and
@@ -547,7 +577,8 @@ correlation for a disabled channel can stay queued behind other channels' update
 Operation 6 exists from release 1.2 on. Release 1.1 refuses it, as it refuses 5 and 7.
 
 The default state is that of *Filter numerics*, section Default state. A channel's word 7 holds its
-amplitude estimate and its noise-profile index, and it must be written before the channel is enabled.
+amplitude estimate, its lock count and its noise-profile index, and it must be written before the
+channel is enabled.
 The enables are cleared by rst_n and are read back by the channel status operation. A channel read may
 take place at any time, also while the channel is being updated. It returns the whole word as it is
 stored in that cycle, before or after the update's write of that word. The order between the read and

@@ -3,7 +3,8 @@
 # of the ECO sign-off configurations name that copy, so it stands at one
 # place whatever BUILD is.
 ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# release 1.2's patches; later releases' patches stand beside them
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch eco/tests.patch
 ECO_COPIED := rtl tb model tests
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_SRC)/%)
 
