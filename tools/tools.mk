@@ -89,7 +89,8 @@ endef
 # it runs in the real folder with its inputs one level below. Only exit 0
 # is a proof: 2 means no answer within the budget.
 # With several clocks the checker's control rule cannot hold, so it is left
-# off; the crossings are sign-off's to judge.
+# off; the crossings are sign-off's to judge. Unused spare cells drive nothing,
+# so they leave the netlist copy, while the spares that a fix uses stay.
 # $(call prove_netlist,TOP,NETLIST,FOLDER,SYNTHESIS_STAGES,CLOCKS[,BLACKBOXES])
 comma := ,
 empty :=
@@ -102,7 +103,9 @@ define prove_netlist
 	  $(foreach lib,$(STD_SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(lib)) \
 	  --findings $3/inputs/reference.findings -o $3/inputs/reference.v $(RTL_FILES) \
 	  > $3/reference.log 2>&1 || (tail -20 $3/reference.log; false)
-	tclsh tools/drop_port.tcl $1 scan_out $2 $3/inputs/netlist.v
+	tclsh tools/drop_port.tcl $1 scan_out $2 $3/inputs/with_spares.v
+	$(PYTHON_EXE) scripts/drop_spares.py $3/inputs/with_spares.v $3/inputs/netlist.v > $3/spares.log
+	@rm $3/inputs/with_spares.v
 	cp -r $4 $3/inputs/stages
 	sed -e "s|@TOP@|$1|g" -e "s|@WALL@|$(EQUIVALENCE_WALL_S)|g" \
 	  -e "s|@THREADS@|$(TOOL_THREADS)|g" -e "s|@CLOCKS@|$(call quoted_list,$5)|g" \
