@@ -103,24 +103,70 @@ include flow/handoff_sdc.mk
 # what CI runs on every landing
 ci-flow: synth mem-inventory part-place part-equivalence part-inventory part-check
 
-ci-signoff: eco-src
+ci-signoff: eco-src metal-src
 	signoff run signoff/trk_part.toml --only lock,design,bench,coverage,mutants -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_part
 	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_top
 	signoff run signoff/trk_part_eco.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_part_eco
 	signoff run signoff/trk_top_eco.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_top_eco
+	signoff run signoff/trk_part_metal.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_part_metal
+	signoff run signoff/trk_top_metal.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_top_metal
 
 ci: ci-signoff ci-flow part-early top-early
 
 include flow/handoff.mk
 include flow/eco.mk
+include flow/spare.mk
+include flow/metal.mk
 
-# every level from its sources to GDS and the whole sign-off run of each,
-# release 1.1's layouts first and then the ECO layouts of release 1.2, and
-# the project's own checks on the ECO layouts
+# every level from its sources to GDS and the whole sign-off run of each:
+# release 1.1's layouts, then the ECO layouts of release 1.2, the spare
+# layouts of release 1.3 and the metal-only layouts of release 1.4, and the
+# project's own checks on each release's layouts
+# The layouts are all built first, so that the sign-off runs, which build
+# nothing, can go side by side (SIGNOFF_JOBS=2 keeps one partition and one
+# top running). A record run writes the record file, so it runs one at a time.
+SIGNOFF_JOBS := 1
+SIGNOFF_RELEASES := 1.1 1.2 1.3 1.4
+signoff_config_1.1 = signoff/trk_$1.toml
+signoff_config_1.2 = signoff/trk_$1_eco.toml
+signoff_config_1.3 = signoff/trk_$1_spare.toml
+signoff_config_1.4 = signoff/trk_$1_metal.toml
+signoff_out_1.1 = $(BUILD)/signoff/trk_$1
+signoff_out_1.2 = $(BUILD)/signoff/eco/trk_$1
+signoff_out_1.3 = $(BUILD)/signoff/spare/trk_$1
+signoff_out_1.4 = $(BUILD)/signoff/metal/trk_$1
+.PHONY: layouts $(SIGNOFF_RELEASES:%=signoff-part-%) $(SIGNOFF_RELEASES:%=signoff-top-%) signoff-runs
+
+layouts:
+	$(MAKE) part-handoff
+	$(MAKE) top-handoff
+	$(MAKE) eco-views
+	$(MAKE) spare-views
+	$(MAKE) metal-views
+
+# $(call release_signoff,RELEASE,PREVIOUS)
+define release_signoff
+signoff-part-$1: $(if $2,signoff-part-$2)
+	signoff run $$(call signoff_config_$1,part) -j $$(TOOL_THREADS) -D build=$$(BUILD) \
+	  --out $$(call signoff_out_$1,part) $$(SIGNOFF_FLAGS)
+
+signoff-top-$1: $(if $2,signoff-top-$2) signoff-part-$1
+	signoff run $$(call signoff_config_$1,top) -j $$(TOOL_THREADS) -D build=$$(BUILD) \
+	  --out $$(call signoff_out_$1,top) $$(SIGNOFF_FLAGS)
+endef
+$(eval $(call release_signoff,1.1,))
+$(eval $(call release_signoff,1.2,1.1))
+$(eval $(call release_signoff,1.3,1.2))
+$(eval $(call release_signoff,1.4,1.3))
+
+signoff-runs: signoff-top-1.4
+
 signoff:
-	$(MAKE) part-signoff
-	$(MAKE) top-signoff
-	$(MAKE) eco-signoff
+	$(MAKE) layouts
+	$(MAKE) -j $(SIGNOFF_JOBS) signoff-runs
+	$(MAKE) checks
 	$(MAKE) eco-checks
+	$(MAKE) spare-checks
+	$(MAKE) metal-checks
 
 FORCE:

@@ -329,3 +329,39 @@ $(TOP_FLOORPLAN_BAD): check-floorplan-bad-top-%:
 	@grep "^$(TOP_FLOORPLAN_SUMMARY): $(FLOORPLAN_ITEM_$*) FAIL" $(FLOORPLAN_DIR)/bad/trk_top.$*.log \
 	  || (echo "$(TOP_FLOORPLAN_SUMMARY): the $* fault did not fail $(FLOORPLAN_ITEM_$*)"; false)
 	@rm $(FLOORPLAN_DIR)/bad/trk_top.$*.def
+
+# distance from every register to its nearest spare cluster
+SPARE_CHECK_DIR = $(CHECK_DIR)/spares
+SPARE_SUMMARY := spare report
+SPARE_DEF_trk_part = $(PART_DIR)/final/trk_part.def
+SPARE_DEF_trk_top = $(TOP_DIR)/final/trk_top.def
+SPARE_LEFS_trk_part = $(MACRO_LEFS)
+SPARE_LEFS_trk_top = $(MACRO_LEFS) $(PART_DIR)/final/trk_part.lef
+SPARE_SPACING_trk_part := 150
+SPARE_SPACING_trk_top := 150
+# the register file of the top, which sits in the band east of the west memory pair
+SPARE_FOCUS_trk_top := u_regs.*
+SPARE_WALL_S ?= 300
+SPARES_BAD_DEF ?= $(PART_DIR)/final/trk_part.def
+.PHONY: check-spares check-spares-part check-spares-top check-spares-bad
+
+# $(call spare_report,LEVEL,DEF,LOG)
+spare_report = LEVEL=$1 DEF_FILE=$2 SPARE_FOCUS="$(SPARE_FOCUS_$1)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SPARE_LEFS_$1)" \
+  SPARE_SPACING_UM=$(SPARE_SPACING_$1) SPARE_MIN_CLUSTERS=$(SPARE_MIN_CLUSTERS_$1) timeout $(SPARE_WALL_S) \
+  openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/spare_report.tcl > $3 2>&1
+
+check-spares: check-spares-part check-spares-top
+
+# The report has a line per cluster, so the verdict is shown again once the summary has cut it off.
+check-spares-part check-spares-top: check-spares-%:
+	$(call checked_run,$(SPARE_SUMMARY),$(call spare_report,trk_$*,$(SPARE_DEF_trk_$*),$(SPARE_CHECK_DIR)/trk_$*.log),\
+	  $(SPARE_CHECK_DIR)/trk_$*.log)
+	@[ $$(grep -c "^$(SPARE_SUMMARY): " $(SPARE_CHECK_DIR)/trk_$*.log) -le 40 ] \
+	  || grep -h "^$(SPARE_SUMMARY): PASS" $(SPARE_CHECK_DIR)/trk_$*.log
+
+# release 1.2's partition, which has no spare cells
+check-spares-bad:
+	$(call expect_failure,$(SPARE_SUMMARY),$(call spare_report,trk_part,$(SPARES_BAD_DEF),$(SPARE_CHECK_DIR)/bad.log),\
+	  $(SPARE_CHECK_DIR)/bad.log)
+	@grep -q "^$(SPARE_SUMMARY): FAIL, trk_part no placed spare cell" $(SPARE_CHECK_DIR)/bad.log \
+	  || (echo "$(SPARE_SUMMARY): the bad input failed for another reason"; false)
