@@ -67,7 +67,7 @@ reason = "the partition's resets arrive synchronized from the top, whose synchro
 [frozen]
 start = "$build/trk_part_spare/final/trk_part.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "TopVia1", "TopMetal1"]
+layers = ["TopMetal1"]
 reason = "the fix connects spare cells of release 1.3 in the metal and via layers alone; every cell, fill included, keeps its master and place, and the layers named keep their shapes"
 
 [[goal]]
@@ -85,3 +85,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The fix wires six spares and touches 12 nets (the specification, section
+# Release 1.4 metal revision); nets allow three times that for neighbours.
+[[goal]]
+figure = "nets_rerouted"
+max = 36

@@ -107,7 +107,7 @@ extra_rules = false
 [frozen]
 start = "$build/trk_top_spare/final/trk_top.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopMetal1", "TopMetal2"]
 reason = "the fix connects spare cells of release 1.3 in the metal and via layers alone; every cell, fill included, keeps its master and place, and the layers named keep their shapes"
 
 [[goal]]
@@ -125,3 +125,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The fix wires three spares and touches 7 nets (the specification, section
+# Release 1.4 metal revision); nets allow three times that for neighbours.
+[[goal]]
+figure = "nets_rerouted"
+max = 21

@@ -109,3 +109,16 @@ start = "$build/trk_top_eco/final/trk_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_c*_dff"]
 reason = "spare cells and margin buffers go into free sites of the routed release 1.2 database, whose floorplan, pins, placement and clock tree stay; the spare registers excepted join ungated leaves of the clock tree as sinks, so that a later metal fix that uses one leaves the tree as it is"
+
+# The plan (the specification, section Release 1.3 spare cells) places 98
+# clusters of at most 13 cells and 35 decode buffers, and touches at most
+# 266 nets: a tie net and a clock leaf for each cluster and two nets for each
+# buffer. Nets allow three times that for the neighbours that detailed
+# routing moves.
+[[goal]]
+figure = "cells_added"
+max = 1309
+
+[[goal]]
+figure = "nets_rerouted"
+max = 798
