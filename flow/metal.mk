@@ -153,11 +153,12 @@ metal-equivalence-bad: $(METAL_SYNTH_DIR)/netlists.sum $(SPARE_PART_DIR)/8_final
 	  if $(MAKE) --no-print-directory metal-prove-spare-$$level > $(METAL_BAD_DIR)/$$level.log 2>&1; then \
 	    echo "equivalence: release 1.3's trk_$$level passed against the patched RTL, the bad input was not caught"; exit 1; \
 	  fi; \
-	  grep -h "Verdict" $(METAL_BAD_DIR)/trk_$$level/run.log; \
+	  grep -h "Verdict: NOT-EQUIVALENT" $(METAL_BAD_DIR)/trk_$$level/run.log \
+	    || { echo "equivalence: release 1.3's trk_$$level was not shown different (log $(METAL_BAD_DIR)/$$level.log)"; exit 1; }; \
 	  echo "equivalence: release 1.3's trk_$$level fails against the patched RTL, as it must"; \
 	done
 
-metal-checks: metal-equivalence metal-layers $(METAL_PART_DIR)/5_place_chains.txt $(METAL_TOP_DIR)/5_place_chains.txt
+metal-checks: metal-equivalence metal-equivalence-bad metal-layers $(METAL_PART_DIR)/5_place_chains.txt $(METAL_TOP_DIR)/5_place_chains.txt
 	$(metal_make) checks check-spares
 
 metal-run: $(METAL_PART_DIR)/5_place_chains.txt $(METAL_TOP_DIR)/5_place_chains.txt
