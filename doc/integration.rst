@@ -9,10 +9,17 @@ given in *Interface specification*, and the design in *Carrier tracking array sp
 Views
 -----
 
-``make handoff`` writes the views of release 1.2 (the ECO layouts of both levels) to build/handoff,
-one folder a level, with the memory inventory of both final netlists beside them
-(memory_inventory.txt). ``make handoff-base`` writes release 1.1's views in the same form to
-build/handoff_base.
+``make handoff`` writes the views of release 1.4 (the metal-only layouts of both levels) to
+build/handoff, one folder a level, with the memory inventory of both final netlists beside them
+(memory_inventory.txt). ``make handoff-spare`` writes release 1.3's views to build/handoff_1_3,
+``make handoff-eco`` release 1.2's to build/handoff_1_2, and ``make handoff-base`` release 1.1's to
+build/handoff_base, all in the same form.
+
+Release 1.3 adds spare cells and margin buffers in free sites, and release 1.4 changes only metal and
+via layers (see Spare cells and metal fixes below). In both, the die, the pins and their shapes, the
+supply pins, the top's LEF, the scan chains and the memory inventory are those of release 1.2. The
+partition's LEF of release 1.3 differs only in the antenna figures of the inputs whose nets gained a
+delay cell, and release 1.4 leaves both LEF views as release 1.3 has them.
 
 Release 1.2 changes only cells and wires inside each level. The die, the pins and their shapes, the
 supply pins, the partition's LEF, the scan chains and the memory inventory are those of release 1.1.
@@ -180,6 +187,26 @@ Each chain belongs to one clock domain and one level.
 
 The SRAMs have no scan, and their BIST ports are tied off. The chain order of each level is written by
 the flow next to its netlist and is used by the scan shift simulation.
+
+Spare cells and metal fixes
+---------------------------
+
+From release 1.3 both levels carry clusters of spare cells in their rows, 93 in each partition and 98
+in the top's strip, so that a late fix can be made in the metal and via layers. A cluster holds two
+inverters, a NAND2, a NOR2, an AND2, an OR2, an AOI21, an OAI21, a MUX2 and a BUF4, with a high and a
+low tie cell; 46 of the partition's and 26 of the top's clusters also hold a scan flop on a clock leaf
+of clk. Every spare input is tied low, every output is open, and the spare flops are held in reset.
+The cells are named spare_c<cluster>_<kind> and are marked dont_touch in the databases, so they
+belong in the netlist and the GDS and must be kept by any later step that optimizes or removes logic.
+No standard-cell register lies more than 150 um from a cluster (the specification, section Release
+1.3 spare cells). The spares add about 15,000 um2 and a little leakage to each level.
+
+Release 1.4 is the first metal revision. Its ID register reads 0x54524B02, and its phase lock flag is
+set from a lock count of 10 (see Start-up). Six spares of one partition cluster and three of one top
+cluster carry the change. Against release 1.3 every cell and the fill keep their places, and the masks
+of Via1 to Via4 and Metal2 to Metal5 change; Metal1, the top metals and all base layers are the same.
+The GDS, DEF, netlist, SPEF and Liberty views are new. A later metal fix would take spares of the cluster nearest its register in the same way
+(runs/metal_1_4.rst).
 
 Fill and density
 ----------------

@@ -23,7 +23,7 @@ eco_make = $(MAKE) --no-print-directory ECO_MODE=1 PART_DIR=$(ECO_PART_DIR) TOP_
 ifndef ECO_MODE
 
 .PHONY: eco eco-src eco-synth eco-part eco-top eco-views eco-signoff eco-equivalence eco-equivalence-bad \
-  eco-prove-base-top eco-checks eco-pictures eco-run handoff handoff-base
+  eco-prove-base-top eco-checks eco-pictures eco-run handoff-eco handoff-base
 
 # patched sources
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/models/* model/*.py tests/*.py tests/cases/*)
@@ -170,8 +170,8 @@ eco-run: $(ECO_PART_DIR)/5_place_chains.txt $(ECO_TOP_DIR)/5_place_chains.txt
 	$(eco_make) $(ECO_TARGETS)
 
 # hand-off of release 1.2, and of release 1.1 from the base layouts
-handoff: eco-views
-	$(eco_make) handoff-views
+handoff-eco: eco-views
+	$(eco_make) HANDOFF_DIR=$(BUILD)/handoff_1_2 handoff-views
 
 handoff-base:
 	$(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_base handoff-views
