@@ -111,7 +111,20 @@ top release-1.2 base signoff      d676078     sign-off         +0.802    0.000  
 part-eco release-1.2 signoff      d676078     sign-off         +0.568    0.000    +0.045  0         0      613,280
 top-eco release-1.2 signoff       d676078     sign-off         +0.344    0.000    +0.054  0         0      379,402
 top-eco DRC, extra rules          d676078     sign-off (drc)   --        --       --      --        0      379,402
+part-spare-1, leaves 200 um       7f3f05e+    sign-off slack   +0.521    0.000    +0.058  0         0      --
+top-spare-1, wires over 150 um    7f3f05e+    sign-off slack   +0.527    0.000    +0.055  0         0      --
+part-spare-2, register leaves     7f3f05e+    sign-off slack   +0.543    0.000    +0.065  0         0      --
+part-spare-3, register at leaf    bb661bd     sign-off slack   +0.568    0.000    +0.076  0         0      629,918
+top-spare-2, wires over 60 um     bb661bd     sign-off slack   +0.726    0.000    +0.055  0         0      394,363
+part-metal-1                      bb661bd     sign-off slack   +0.482    0.000    +0.076  0         0      629,918
+part-metal-2, top layer Metal3    bb661bd+    detailed route   --        --       --      --        >1e5   --
+top-metal-1                       bb661bd     sign-off slack   +0.724    0.000    +0.055  0         0      394,363
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
+
+The spare rows (release 1.3) ran on release 1.2's routed databases and the metal rows (release 1.4)
+on the spare rows' databases, in build/w17, a copy of the release 1.2 build; runs/spares_1_3.rst and
+runs/metal_1_4.rst record them. Their sign-off rows ran the frozen, structure, slack and electrical
+checks. A commit with + ran scripts from the working tree.
 
 The ECO rows (release 1.2) ran on release 1.1's routed databases in build/w14, a copy of the release
 1.1 build. A commit with + ran scripts that followed it and were committed later (top-eco-2's patch
@@ -181,3 +194,7 @@ Records
   Liberty in sign-off, and the boundary paths before and after.
 * `eco_1_2.rst`: the release 1.2 ECO of both levels, the three approaches at
   the top, the cells and nets it changed, and release 1.2 against release 1.1.
+* `spares_1_3.rst`: the spare cells of release 1.3, the margins it recovered,
+  and the trials of the spare registers' clocks.
+* `metal_1_4.rst`: the metal-only fix of release 1.4, the layers it changed,
+  and the trial of routing it below Metal4.
