@@ -34,13 +34,13 @@ nets lose their wires; incremental global routing and detailed routing then rout
      - 1,162
      - 1,202
    * - margin cells
-     - 108 delay cells (61 corr_data, 31 cfg_wdata, 7 cfg_addr, 5 scan_in, 3 cfg_op, rst_n)
+     - 107 delay cells (61 corr_data, 31 cfg_wdata, 7 cfg_addr, 5 scan_in, 3 cfg_op)
      - 35 sg13g2_buf_4 on decode nets of 62 to 626 um
    * - nets routed again (stage count)
-     - 345
+     - 343
      - 184
    * - cells_added, nets_rerouted (sign-off frozen)
-     - 1,200, 776
+     - 1,176, 744
      - 1,139, 515
    * - cells moved, resized, removed
      - 0, 0, 0
@@ -67,8 +67,8 @@ The partition's worst hold path in release 1.2 started at an input port, not at 
 listed: corr_data[23] through input buffer input13162 (sg13g2_buf_1) to
 u_queue.g_entry[1].data[23], +0.045 ns at the fast corner, the capture clock arriving 0.086 ns after
 the port's reference register. rst_n itself had +0.131 ns. The stage puts a sg13g2_dlygate4sd1_1
-after each input port whose hold slack is under 0.15 ns on the start database's parasitics. The
-worst hold path is then a register-to-register path (u_filter.u_phase_correction to
+after each input port but rst_n whose hold slack is under 0.15 ns on the start database's parasitics.
+The worst hold path is then a register-to-register path (u_filter.u_phase_correction to
 u_filter.cmd_data[8]).
 
 The top's worst setup path in release 1.2 ran from u_apb_target.reg_wdata[0] through the rewritten
@@ -116,7 +116,11 @@ register (47 at the partition, 72 at the top).
 
 The first hold selection used placement estimates of the parasitics, found 87 inputs and missed ports
 that the extracted parasitics put under 0.1 ns; hold rose only to +0.061 ns in the flow. Reading
-release 1.2's extracted parasitics and a 0.15 ns threshold found 108.
+release 1.2's extracted parasitics and a 0.15 ns threshold found 108, rst_n among them. With the
+delay cell on rst_n, the boundary check of the checks failed: the partition's timing view read 1.096 ns
+at u_part1/rst_n from the top's reset synchronizer, flat timing 1.445 ns (+0.349 ns, tolerance 0.1
+ns). rst_n had +0.131 ns of hold, above the partition's worst after the fix, so it keeps its direct
+path; the check then passed (-0.006 ns slow, +0.007 ns fast).
 
 In the first runs the margin buffers moved one locked start cell by 0.48 um: the buffer insertion
 legalized its neighbours before the start cells were locked. The stage now locks them first and stops

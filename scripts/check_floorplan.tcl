@@ -362,11 +362,16 @@ proc net_reaches_port {net port} {
   return 0
 }
 
+# Spare registers stay off the chains until a fix uses them, so they are
+# counted apart.
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp $scan_flop_pattern $master]} {
+  if {[regexp $scan_flop_pattern $master] && [regexp {^spare_c[0-9]+_dff$} [$inst getName]]} {
+    incr spare_flops
+  } elseif {[regexp $scan_flop_pattern $master]} {
     incr scan_flops
   } elseif {[regexp $plain_flop_pattern $master]} {
     lappend plain_flops [$inst getName]
@@ -426,8 +431,9 @@ for {set k 0} {$k < $target_scan_chains} {incr k} {
     incr chain_faults
   }
 }
-verdict scan:coverage [expr {[dict size $on_chain] == $scan_flops && $chain_faults == 0}] \
-  "[dict size $on_chain] of $scan_flops scan flops on the chains"
+set spare_on_chain [llength [lsearch -all -regexp [dict keys $on_chain] {^spare_c[0-9]+_dff$}]]
+verdict scan:coverage [expr {[dict size $on_chain] == $scan_flops && $chain_faults == 0 && $spare_on_chain == 0}] \
+  "[dict size $on_chain] of $scan_flops scan flops on the chains, $spare_flops spare registers off them"
 
 if {[llength $failed]} {
   puts "$summary: FAIL, [llength $failed] of $items items ([join $failed {, }])"

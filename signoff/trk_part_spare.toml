@@ -71,14 +71,14 @@ except = ["spare_c*_dff"]
 reason = "spare cells and margin buffers go into free sites of the routed release 1.2 database, whose floorplan, pins, placement and clock tree stay; the spare registers excepted join ungated leaves of the clock tree as sinks, so that a later metal fix that uses one leaves the tree as it is"
 
 # The plan (the specification, section Release 1.3 spare cells) places 93
-# clusters of at most 13 cells and 108 hold delay cells, and touches at most
-# 402 nets: a tie net and a clock leaf for each cluster and two nets for each
+# clusters of at most 13 cells and 107 hold delay cells, and touches at most
+# 400 nets: a tie net and a clock leaf for each cluster and two nets for each
 # delay cell. Nets allow three times that for the neighbours that detailed
 # routing moves.
 [[goal]]
 figure = "cells_added"
-max = 1317
+max = 1316
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1206
+max = 1200
