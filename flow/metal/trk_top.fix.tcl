@@ -1,7 +1,7 @@
 # ID 0x54524B02
-# _13003_ drives low exactly when the read data register loads the ID (and
-# may be low or high when neither bit 0 nor bit 1 depends on it), so bit 0
-# drops the ID's 1 and bit 1 takes it.
+# _13003_ is low whenever the read data register loads the ID and high
+# whenever bit 0 or bit 1 of the register takes another value, so bit 0
+# drops the ID's 1 under it and bit 1 takes it.
 set target {u_regs.reg_rdata[1]$_DFFE_PP0P_}
 set loads_id_n [pin_net _13003_ X]
 set bit0_next [pin_net {u_regs.reg_rdata[0]$_DFFE_PP0P_} D]
