@@ -7,6 +7,16 @@ eco/metal_rtl.patch (two constants) with its model, bench, test case and reset b
 ``make metal-src`` applies after release 1.2's. ``make metal-eco`` runs ``flow/metal/metal.tcl`` on each
 level's release 1.3 database and then the level's finishing stage, which finds no gap to fill.
 
+.. image:: trk_part_metal_zoom.png
+   :width: 300
+
+.. image:: trk_top_metal_zoom.png
+   :width: 300
+
+The close-ups (``make metal-pictures``, record build of c2ef96b) highlight the spares that the fix
+uses: six at the partition (left) and three at the top; trk_part_metal.png and trk_top_metal.png
+place them in each die.
+
 Method
 ------
 

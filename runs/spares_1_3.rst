@@ -7,6 +7,16 @@ specification, section Release 1.3 spare cells, derives the cluster mix, the 150
 goals. ``make spares`` runs ``flow/spare/spares.tcl`` on each level's release 1.2 database and then the
 level's finishing stage, which puts the fill back.
 
+.. image:: trk_part_spare.png
+   :width: 240
+
+.. image:: trk_top_spare.png
+   :width: 480
+
+The pictures (``make spare-pictures``, record build of c2ef96b) highlight every cell that release 1.3
+added: the clusters, the spare registers among their clock leaves, and the margin cells (the
+partition's delay cells along its south pins, the top's buffers in the register file's band).
+
 Method
 ------
 
