@@ -86,7 +86,9 @@ $(METAL_TOP_DIR)/13_metal_route.odb: $(METAL_PART_VIEWS) $(SPARE_PART_VIEWS)
 
 metal-part: $(METAL_PART_VIEWS)
 metal-top: $(METAL_TOP_DIR)/8_final.odb
-metal-eco: metal-part metal-top
+# The patched sources and their synthesis come first, since sign-off, the
+# equivalence checks and the bench read them.
+metal-eco: metal-synth metal-part metal-top
 
 # layers that the fix changed, from the routed DEFs before and after
 # $(call metal_layers,LEVEL,METAL_FOLDER,START_FOLDER)
