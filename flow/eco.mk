@@ -17,7 +17,7 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/eco
 # ECO layouts. The ECO stages below write the routed databases, for which
 # ECO_MODE leaves out the base stage rules.
 eco_make = $(MAKE) --no-print-directory ECO_MODE=1 PART_DIR=$(ECO_PART_DIR) TOP_DIR=$(ECO_TOP_DIR) \
-  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECK_DIR=$(BUILD)/checks/eco \
   PART_SIGNOFF_CONFIG=signoff/trk_part_eco.toml TOP_SIGNOFF_CONFIG=signoff/trk_top_eco.toml
 
 ifndef ECO_MODE

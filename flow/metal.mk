@@ -10,7 +10,7 @@ METAL_PART_DIR := $(BUILD)/trk_part_metal
 METAL_TOP_DIR := $(BUILD)/trk_top_metal
 METAL_SIGNOFF_DIR := $(BUILD)/signoff/metal
 metal_make = $(MAKE) --no-print-directory ECO_MODE=1 PART_DIR=$(METAL_PART_DIR) TOP_DIR=$(METAL_TOP_DIR) \
-  SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)" SIGNOFF_DIR=$(METAL_SIGNOFF_DIR) \
+  SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)" SIGNOFF_DIR=$(METAL_SIGNOFF_DIR) CHECK_DIR=$(BUILD)/checks/metal \
   PART_SIGNOFF_CONFIG=signoff/trk_part_metal.toml TOP_SIGNOFF_CONFIG=signoff/trk_top_metal.toml \
   RESET_BENCH=$(METAL_SRC)/tests/reset/trk_reset_tb.sv
 

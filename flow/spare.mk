@@ -6,7 +6,7 @@ SPARE_TOP_DIR := $(BUILD)/trk_top_spare
 SPARE_SIGNOFF_DIR := $(BUILD)/signoff/spare
 SPARE_SCRIPTS := flow/spare/spares.tcl flow/spare/plan.tcl
 spare_make = $(MAKE) --no-print-directory ECO_MODE=1 PART_DIR=$(SPARE_PART_DIR) TOP_DIR=$(SPARE_TOP_DIR) \
-  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_DIR=$(SPARE_SIGNOFF_DIR) \
+  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_DIR=$(SPARE_SIGNOFF_DIR) CHECK_DIR=$(BUILD)/checks/spare \
   PART_SIGNOFF_CONFIG=signoff/trk_part_spare.toml TOP_SIGNOFF_CONFIG=signoff/trk_top_spare.toml
 
 ifndef ECO_MODE
