@@ -35,6 +35,42 @@ trk_part_eco,setup_slack_ns,0.567941
 trk_part_eco,synth_cells,28981
 trk_part_eco,timed_endpoints,21488
 trk_part_eco,wire_length_um,2.57995e+06
+trk_part_metal,bench_burst_cycles,4131
+trk_part_metal,bench_burst_end_ns,665054
+trk_part_metal,bench_burst_start_ns,537699
+trk_part_metal,bench_latency_cycles,62
+trk_part_metal,bench_partition_major_cycles,15855
+trk_part_metal,bench_update_interval_cycles,32
+trk_part_metal,cell_area_um2,629903
+trk_part_metal,core_area_um2,1.71863e+06
+trk_part_metal,die_area_um2,1.74341e+06
+trk_part_metal,excepted_endpoints,0
+trk_part_metal,exceptions,4
+trk_part_metal,hold_slack_ns,0.076035
+trk_part_metal,period_ns,8.695
+trk_part_metal,power_mw,8.18782
+trk_part_metal,setup_slack_ns,0.48418
+trk_part_metal,synth_cells,28899
+trk_part_metal,timed_endpoints,21488
+trk_part_metal,wire_length_um,2.5947e+06
+trk_part_spare,bench_burst_cycles,4131
+trk_part_spare,bench_burst_end_ns,665054
+trk_part_spare,bench_burst_start_ns,537699
+trk_part_spare,bench_latency_cycles,62
+trk_part_spare,bench_partition_major_cycles,15855
+trk_part_spare,bench_update_interval_cycles,32
+trk_part_spare,cell_area_um2,629903
+trk_part_spare,core_area_um2,1.71863e+06
+trk_part_spare,die_area_um2,1.74341e+06
+trk_part_spare,excepted_endpoints,0
+trk_part_spare,exceptions,4
+trk_part_spare,hold_slack_ns,0.076035
+trk_part_spare,period_ns,8.695
+trk_part_spare,power_mw,8.18829
+trk_part_spare,setup_slack_ns,0.568267
+trk_part_spare,synth_cells,28981
+trk_part_spare,timed_endpoints,21488
+trk_part_spare,wire_length_um,2.59435e+06
 trk_top,bench_burst_cycles,4131
 trk_top,bench_burst_end_ns,665054
 trk_top,bench_burst_start_ns,537699
@@ -73,3 +109,41 @@ trk_top_eco,setup_slack_ns,0.344271
 trk_top_eco,synth_cells,13853
 trk_top_eco,timed_endpoints,22154
 trk_top_eco,wire_length_um,3.67121e+06
+trk_top_metal,bench_burst_cycles,4131
+trk_top_metal,bench_burst_end_ns,665054
+trk_top_metal,bench_burst_start_ns,537699
+trk_top_metal,bench_latency_cycles,62
+trk_top_metal,bench_partition_major_cycles,15855
+trk_top_metal,bench_update_interval_cycles,32
+trk_top_metal,cell_area_um2,394363
+trk_top_metal,core_area_um2,9.31784e+06
+trk_top_metal,die_area_um2,9.45717e+06
+trk_top_metal,excepted_endpoints,6842
+trk_top_metal,exceptions,12
+trk_top_metal,hold_slack_ns,0.054744
+trk_top_metal,max_delays_ns,68.695
+trk_top_metal,period_ns,8.695
+trk_top_metal,power_mw,36.6052
+trk_top_metal,setup_slack_ns,0.724325
+trk_top_metal,synth_cells,13907
+trk_top_metal,timed_endpoints,22154
+trk_top_metal,wire_length_um,3.67988e+06
+trk_top_spare,bench_burst_cycles,4131
+trk_top_spare,bench_burst_end_ns,665054
+trk_top_spare,bench_burst_start_ns,537699
+trk_top_spare,bench_latency_cycles,62
+trk_top_spare,bench_partition_major_cycles,15855
+trk_top_spare,bench_update_interval_cycles,32
+trk_top_spare,cell_area_um2,394363
+trk_top_spare,core_area_um2,9.31784e+06
+trk_top_spare,die_area_um2,9.45717e+06
+trk_top_spare,excepted_endpoints,6842
+trk_top_spare,exceptions,12
+trk_top_spare,hold_slack_ns,0.054733
+trk_top_spare,max_delays_ns,68.695
+trk_top_spare,period_ns,8.695
+trk_top_spare,power_mw,36.6069
+trk_top_spare,setup_slack_ns,0.725786
+trk_top_spare,synth_cells,13853
+trk_top_spare,timed_endpoints,22154
+trk_top_spare,wire_length_um,3.67959e+06
