@@ -131,3 +131,12 @@ in runs/release_1_2.rst.
 Flat timing's worst setup slack between registers is now the top's (+0.343 ns, the rewritten decode
 path), where in release 1.1 it was the partition's. ``make checks-bad`` was not run on release 1.2's
 build; its planted faults are those of release 1.1, whose run caught all 28.
+
+Releases 1.3 and 1.4
+--------------------
+
+``make signoff`` now runs the checks on each release's layouts, each release in a folder of its own
+(build/checks, checks/eco, checks/spare and checks/metal), with the spare report on releases 1.3 and
+1.4 and release 1.3's netlists failing the equivalence proof against release 1.4's RTL. The record
+build's results are in runs/release_1_3_1_4.rst, section Project checks. ``make checks-bad`` was not
+run on these builds.

@@ -72,9 +72,9 @@ old | ~_02513_ (inv0, or2), three spares of the cluster nearest u_regs.reg_rdata
      - NOT-EQUIVALENT
      - NOT-EQUIVALENT
 
-At the partition the nets rerouted per layer were Metal2 13, Metal3 12, Metal4 4 and Metal5 1, and at
-the top the fix used Metal4 and Metal5 on fewer nets still. A fix therefore costs eight masks, the
-four cut layers included.
+In the record build the nets changed per layer were Metal2 13, Metal3 12, Metal4 2 and Metal5 1 at the
+partition, and Metal2 7, Metal3 7, Metal4 6 and Metal5 3 at the top (``make metal-layers``; the trial
+build's partition had 4 on Metal4). A fix therefore costs eight masks, the four cut layers included.
 
 .. list-table::
    :header-rows: 1

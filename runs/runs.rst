@@ -119,6 +119,10 @@ top-spare-2, wires over 60 um     bb661bd     sign-off slack   +0.726    0.000  
 part-metal-1                      bb661bd     sign-off slack   +0.482    0.000    +0.076  0         0      629,918
 part-metal-2, top layer Metal3    bb661bd+    detailed route   --        --       --      --        >1e5   --
 top-metal-1                       bb661bd     sign-off slack   +0.724    0.000    +0.055  0         0      394,363
+part-spare record signoff         c2ef96b     sign-off         +0.568    0.000    +0.076  0         0      629,918
+top-spare record signoff          c2ef96b     sign-off         +0.726    0.000    +0.055  0         0      394,363
+part-metal record (resumed)       3ccd266     sign-off         +0.484    0.000    +0.076  0         0      629,918
+top-metal record (resumed)        3ccd266     sign-off         +0.724    0.000    +0.055  0         0      394,363
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The spare rows (release 1.3) ran on release 1.2's routed databases and the metal rows (release 1.4)
@@ -198,3 +202,5 @@ Records
   and the trials of the spare registers' clocks.
 * `metal_1_4.rst`: the metal-only fix of release 1.4, the layers it changed,
   and the trial of routing it below Metal4.
+* `release_1_3_1_4.rst`: the record run of releases 1.3 and 1.4 and its two
+  resumptions, the figures against release 1.2, and the checks.
