@@ -175,6 +175,15 @@ The excerpts in runs/signoff_trk_part_spare.txt, signoff_trk_top_spare.txt,
 signoff_trk_part_metal.txt and signoff_trk_top_metal.txt are taken from each run's report.json
 (``scripts/report_excerpt.py``).
 
+Hand-off
+--------
+
+``make handoff`` collected release 1.4's views of both levels in build/rec17/handoff (27 files: GDS,
+LEF, Liberty and SPEF at three corners, netlist, DEF, SDC by mode and pin order of each level), with
+the memory inventory (12 RM_IHPSG13_1P_512x64_c2_bm_bist, PASS). ``make handoff-spare``,
+``make handoff-eco`` and ``make handoff-base`` collect releases 1.3, 1.2 and 1.1 in the same form;
+they were not run on this build.
+
 Release run
 -----------
 
