@@ -120,11 +120,14 @@ check-scan-top: $(SCAN_TOP_CHAINS) $(SCAN_PART_CHAINS) $(SCAN_TOP_NETLIST) $(SCA
 	$(call checked_run,$(SCAN_SUMMARY),$(call simulate,$(SCAN_DIR)/trk_top.f,trk_top_scan_tb,\
 	  $(SCAN_DIR)/trk_top.log,+lengths=$(abspath $(SCAN_DIR)/trk_top.lengths)),$(SCAN_DIR)/trk_top.log)
 
-# the first scan flop of the partition takes its scan input from a constant
+# the first scan flop of the partition that is not a spare takes its scan
+# input from a constant
 check-scan-bad: $(SCAN_PART_CHAINS) $(SCAN_PART_NETLIST) $(SCAN_PART_BENCH)
 	@mkdir -p $(SCAN_DIR)/bad
 	tclsh scripts/scan_chains.tcl 6 $(SCAN_PART_CHAINS) $(SCAN_DIR)/bad/trk_part.lengths
-	sed "1,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'b0)/" $(SCAN_PART_NETLIST) > $(SCAN_DIR)/bad/trk_part.v
+	awk '{ if ($$0 ~ /^ *sg13g2_[a-z0-9_]+ /) spare = ($$2 ~ /^spare_c/); \
+	  if (!done && !spare && sub(/\.SCD\([^)]*\)/, ".SCD(1\047b0)")) done = 1; print }' \
+	  $(SCAN_PART_NETLIST) > $(SCAN_DIR)/bad/trk_part.v
 	$(call file_list,$(SCAN_DIR)/bad.f,$(SCAN_DIR)/bad/trk_part.v $(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_PART_BENCH))
 	$(call expect_failure,$(SCAN_SUMMARY),$(call simulate,$(SCAN_DIR)/bad.f,trk_part_scan_tb,\
 	  $(SCAN_DIR)/bad.log,+lengths=$(abspath $(SCAN_DIR)/bad/trk_part.lengths)),$(SCAN_DIR)/bad.log)
