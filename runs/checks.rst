@@ -138,5 +138,7 @@ Releases 1.3 and 1.4
 ``make signoff`` now runs the checks on each release's layouts, each release in a folder of its own
 (build/checks, checks/eco, checks/spare and checks/metal), with the spare report on releases 1.3 and
 1.4 and release 1.3's netlists failing the equivalence proof against release 1.4's RTL. The record
-build's results are in runs/release_1_3_1_4.rst, section Project checks. ``make checks-bad`` was not
-run on these builds.
+build's results are in runs/release_1_3_1_4.rst, section Project checks. ``make checks-bad`` on
+release 1.4's layouts of the record build (``make metal-run ECO_TARGETS=checks-bad``) caught all 28
+planted faults. Its first run did not catch the scan fault: the fault tied the first SCD pin of the
+netlist low, which was a spare register's and already tied, so it now ties the first chain flop's.

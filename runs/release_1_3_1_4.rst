@@ -175,6 +175,9 @@ The excerpts in runs/signoff_trk_part_spare.txt, signoff_trk_top_spare.txt,
 signoff_trk_part_metal.txt and signoff_trk_top_metal.txt are taken from each run's report.json
 (``scripts/report_excerpt.py``).
 
+``make checks-bad`` then ran on release 1.4's layouts (``make metal-run ECO_TARGETS=checks-bad``) and
+caught all 28 planted faults, after the scan fault was moved off the spare registers (runs/checks.rst).
+
 Hand-off
 --------
 
