@@ -191,6 +191,15 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2 TOOL_THREADS=8`` started on a clean clone of
-7c1c503 in a fresh build folder (build/rel17). It had not ended when this record was written, so releases 1.3 and 1.4 are not
-yet signed off under --release, and the comparison of their GDS between the record and release builds
-is still to be made.
+7c1c503 in a fresh build folder (build/rel17). It built every release's layouts and, by the time this
+record was written, had given SIGNOFF PASS under --release for seven of the eight configurations, with
+every recorded figure within 2%: trk_part (30 checks, record 20 of 20), trk_top (31, 21 of 21),
+trk_part_eco (31, 20 of 20), trk_top_eco (32, 21 of 21), trk_part_spare (31, 20 of 20),
+trk_top_spare (32, 21 of 21) and trk_part_metal (31, 20 of 20). trk_top_metal's run and the checks
+that follow it had not ended. Release 1.3 is thus signed off under --release at both levels, and
+release 1.4 at the partition.
+
+The GDS of all eight layouts are equal between the record and release builds (SHA-256, first eight
+digits): trk_part 86dfd701, trk_top ccd95d71, trk_part_eco 7de5df98, trk_top_eco e9b0c440,
+trk_part_spare 738cfa34, trk_top_spare bb72025d, trk_part_metal ce02fd48, trk_top_metal 6d667ea0.
+Releases 1.1 and 1.2's equal those of their own release builds.
