@@ -123,6 +123,11 @@ part-spare record signoff         c2ef96b     sign-off         +0.568    0.000  
 top-spare record signoff          c2ef96b     sign-off         +0.726    0.000    +0.055  0         0      394,363
 part-metal record (resumed)       3ccd266     sign-off         +0.484    0.000    +0.076  0         0      629,918
 top-metal record (resumed)        3ccd266     sign-off         +0.724    0.000    +0.055  0         0      394,363
+part release-1.3/4 base signoff   7c1c503     sign-off         +0.568    0.000    +0.047  0         0      612,690
+top release-1.3/4 base signoff    7c1c503     sign-off         +0.802    0.000    +0.054  0         0      379,257
+part-spare release-1.3 signoff    7c1c503     sign-off         +0.568    0.000    +0.076  0         0      629,918
+top-spare release-1.3 signoff     7c1c503     sign-off         +0.726    0.000    +0.055  0         0      394,363
+part-metal release-1.4 signoff    7c1c503     sign-off         +0.484    0.000    +0.076  0         0      629,918
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The spare rows (release 1.3) ran on release 1.2's routed databases and the metal rows (release 1.4)
