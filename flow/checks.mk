@@ -21,7 +21,7 @@ checks: check-reset check-scan check-utilization check-currents check-tm2 check-
   check-boundary check-views check-sdc check-gds
 checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-currents-bad check-tm2-bad \
   check-flat-timing-bad check-floorplan-bad check-boundary-bad check-views-bad check-sdc-bad \
-  gds-merge-bad
+  gds-merge-bad check-antennas-bad
 
 # $(call file_list,LIST,FILES)
 define file_list

@@ -161,7 +161,7 @@ metal-equivalence-bad: $(METAL_SYNTH_DIR)/netlists.sum $(SPARE_PART_DIR)/8_final
 	done
 
 metal-checks: metal-equivalence metal-equivalence-bad metal-layers $(METAL_PART_DIR)/5_place_chains.txt $(METAL_TOP_DIR)/5_place_chains.txt
-	$(metal_make) checks check-spares
+	$(metal_make) checks check-spares check-antennas
 
 metal-run: $(METAL_PART_DIR)/5_place_chains.txt $(METAL_TOP_DIR)/5_place_chains.txt
 	$(metal_make) $(ECO_TARGETS)

@@ -94,7 +94,7 @@ spare-equivalence: spare-views
 	$(spare_make) part-final-equivalence top-final-equivalence
 
 spare-checks: spare-equivalence $(SPARE_PART_DIR)/5_place_chains.txt $(SPARE_TOP_DIR)/5_place_chains.txt
-	$(spare_make) checks check-spares check-spares-bad SPARES_BAD_DEF=$(ECO_PART_DIR)/final/trk_part.def
+	$(spare_make) checks check-spares check-antennas check-spares-bad SPARES_BAD_DEF=$(ECO_PART_DIR)/final/trk_part.def
 
 spare-run: $(SPARE_PART_DIR)/5_place_chains.txt $(SPARE_TOP_DIR)/5_place_chains.txt
 	$(spare_make) $(ECO_TARGETS)
