@@ -76,7 +76,8 @@ gate_via = square(db.Point(inverter_pin.center().x, y), VIA_SIZE_UM)
 if not gate_via.inside(inverter_pin):
     fail(f"the Via1 leaves the inverter's pin {inverter_pin}")
 top.shapes(layer["via1"]).insert(gate_via)
-wire = db.Box(gate_via.right - um(WIRE_LENGTH_UM), y - um(WIRE_WIDTH_UM) // 2, gate_via.right, y + um(WIRE_WIDTH_UM) // 2)
+half_width = um(WIRE_WIDTH_UM) // 2
+wire = db.Box(gate_via.right - um(WIRE_LENGTH_UM), y - half_width, gate_via.right, y + half_width)
 top.shapes(layer["metal2"]).insert(wire)
 
 # the diode: Via1 to a Metal2 stub of its own, joined to the wire by Metal3
