@@ -142,3 +142,23 @@ build's results are in runs/release_1_3_1_4.rst, section Project checks. ``make 
 release 1.4's layouts of the record build (``make metal-run ECO_TARGETS=checks-bad``) caught all 28
 planted faults. Its first run did not catch the scan fault: the fault tied the first SCD pin of the
 netlist low, which was a spare register's and already tied, so it now ties the first chain flop's.
+
+Strict antennas
+---------------
+
+``make check-antennas`` runs the kit's antenna deck on the top's merged GDS, rewritten at run time so
+that a protection diode excuses only the metals from the one that joins it. The deck as it stands
+credits a diode to every metal of its net, so a partition input whose diode the top joins only by a
+higher metal, or a gate that a partition output reaches that way, passes it and sign-off's antenna
+check although the lower metals were etched with no diode on the net. The make rule fails if any of
+the three rewrites no longer applies to the kit's deck, and scripts/antenna_markers.py passes only on a
+report of the named cell that holds the deck's rules and no marker. ``check-antennas-bad`` builds a
+small layout from the kit's cells (scripts/antenna_bad_gds.py): an inverter's input on a 2,000 um
+Metal2 wire, with an sg13g2_antennanp joined to it only through Metal3. The kit's deck as it stands
+passed that layout (0 markers, run by hand); the check fails it with 12 markers (Ant.b from Metal2 to
+TopMetal2, two gates each).
+
+On the record build (build/rec17), the top of release 1.3 and of release 1.4 gave 0 markers in 31
+rules, 16 minutes each on one core. ``spare-checks`` and ``metal-checks`` run it; ``make checks-bad``
+runs the bad input, and caught it with the other 28 planted faults on release 1.2's and release 1.3's
+layouts (runs/release_1_3_1_4.rst, section Project checks).

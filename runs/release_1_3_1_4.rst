@@ -177,6 +177,17 @@ signoff_trk_part_metal.txt and signoff_trk_top_metal.txt are taken from each run
 
 ``make checks-bad`` then ran on release 1.4's layouts (``make metal-run ECO_TARGETS=checks-bad``) and
 caught all 28 planted faults, after the scan fault was moved off the spare registers (runs/checks.rst).
+At 1d4b25c it ran on release 1.2's and release 1.3's layouts of the same build (``make eco-run`` and
+``make spare-run`` with ``ECO_TARGETS=checks-bad``) and caught all 29 planted faults on each, the
+strict antenna check's among them.
+
+The strict antenna check (``make check-antennas``, added at aad56a8 and run by ``spare-checks`` and
+``metal-checks`` from then on) ran the kit's antenna deck, with each diode counted only from the metal
+that joins it, on the top's merged GDS of release 1.3 and of release 1.4 in the record build: 0
+markers in 31 rules on both (16 minutes each on one core). Both runs used the working tree just before
+aad56a8, whose files differ from it at most in the wording of the PASS line. The same rewritten deck,
+run by hand on release 1.4's partition GDS, also found no marker (8 minutes). The check did not run
+in the release runs, which predate it; their top GDS equal the record build's.
 
 Hand-off
 --------
@@ -190,16 +201,70 @@ they were not run on this build.
 Release run
 -----------
 
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2 TOOL_THREADS=8`` started on a clean clone of
-7c1c503 in a fresh build folder (build/rel17). It built every release's layouts and, by the time this
-record was written, had given SIGNOFF PASS under --release for seven of the eight configurations, with
-every recorded figure within 2%: trk_part (30 checks, record 20 of 20), trk_top (31, 21 of 21),
-trk_part_eco (31, 20 of 20), trk_top_eco (32, 21 of 21), trk_part_spare (31, 20 of 20),
-trk_top_spare (32, 21 of 21) and trk_part_metal (31, 20 of 20). trk_top_metal's run and the checks
-that follow it had not ended. Release 1.3 is thus signed off under --release at both levels, and
-release 1.4 at the partition.
+The first release run, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2 TOOL_THREADS=8`` on a
+clean clone of 7c1c503 in a fresh build folder (build/rel17), gave SIGNOFF PASS under --release for
+seven of the eight configurations and was stopped, with the session, during trk_top_metal's run; its
+checks did not run. It was not resumed.
 
-The GDS of all eight layouts are equal between the record and release builds (SHA-256, first eight
-digits): trk_part 86dfd701, trk_top ccd95d71, trk_part_eco 7de5df98, trk_top_eco e9b0c440,
+The release run was then made whole with the same command on a clean clone of 6fa204f in a fresh
+build folder (build/rel18). Since 7c1c503 that commit changes only ``make checks-bad``'s scan fault,
+runs/ and the README. It built every release's layouts in 8 minutes and ended after 81 minutes, exit
+0, with SIGNOFF PASS under --release for all eight configurations, every recorded figure within 2% of
+runs/signoff.csv:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - configuration
+     - result (--release)
+     - setup, hold (ns)
+     - record check
+   * - trk_part (1.1)
+     - SIGNOFF PASS, 30 checks
+     - +0.568, +0.047
+     - 20 of 20
+   * - trk_top (1.1)
+     - SIGNOFF PASS, 31 checks
+     - +0.802, +0.054
+     - 21 of 21
+   * - trk_part_eco (1.2)
+     - SIGNOFF PASS, 31 checks
+     - +0.568, +0.045
+     - 20 of 20
+   * - trk_top_eco (1.2)
+     - SIGNOFF PASS, 32 checks
+     - +0.344, +0.054
+     - 21 of 21
+   * - trk_part_spare (1.3)
+     - SIGNOFF PASS, 31 checks
+     - +0.568, +0.076
+     - 20 of 20
+   * - trk_top_spare (1.3)
+     - SIGNOFF PASS, 32 checks
+     - +0.726, +0.055
+     - 21 of 21
+   * - trk_part_metal (1.4)
+     - SIGNOFF PASS, 31 checks
+     - +0.484, +0.076
+     - 20 of 20
+   * - trk_top_metal (1.4)
+     - SIGNOFF PASS, 32 checks
+     - +0.724, +0.055
+     - 21 of 21
+
+Setup is the slow corner's and hold the fast corner's, in the functional mode. The checks of every
+release then passed (``make checks``, ``eco-checks``, ``spare-checks``, ``metal-checks``) with the
+record build's figures: equivalence of the spare and metal netlists and release 1.3's netlists failing
+release 1.4's proof, reset, scan shift, utilization (53.12% in 1.1, 53.15% in 1.2, 54.12% in 1.3 and
+1.4), grid currents, TopMetal2 spacing, flat timing (func slow setup +0.568, +0.343, +0.569 and
++0.484 ns), floorplans, boundary paths (within 0.007 ns), views, delivered SDC, GDS structures and the
+spare report. runs/signoff_trk_top_metal_release.txt is the excerpt (``scripts/report_excerpt.py``) of
+trk_top_metal's report from this run. ``make handoff`` then collected release 1.4 (build/rel18/handoff,
+27 files, memory inventory PASS); every file equals the record build's, the SPEF apart from the date
+in their header.
+
+The GDS of all eight layouts are equal between the record and both release builds (SHA-256, first
+eight digits): trk_part 86dfd701, trk_top ccd95d71, trk_part_eco 7de5df98, trk_top_eco e9b0c440,
 trk_part_spare 738cfa34, trk_top_spare bb72025d, trk_part_metal ce02fd48, trk_top_metal 6d667ea0.
 Releases 1.1 and 1.2's equal those of their own release builds.

@@ -128,12 +128,28 @@ top release-1.3/4 base signoff    7c1c503     sign-off         +0.802    0.000  
 part-spare release-1.3 signoff    7c1c503     sign-off         +0.568    0.000    +0.076  0         0      629,918
 top-spare release-1.3 signoff     7c1c503     sign-off         +0.726    0.000    +0.055  0         0      394,363
 part-metal release-1.4 signoff    7c1c503     sign-off         +0.484    0.000    +0.076  0         0      629,918
+part release-1.4 base signoff     6fa204f     sign-off         +0.568    0.000    +0.047  0         0      612,690
+top release-1.4 base signoff      6fa204f     sign-off         +0.802    0.000    +0.054  0         0      379,257
+part-eco release-1.4 signoff      6fa204f     sign-off         +0.568    0.000    +0.045  0         0      613,280
+top-eco release-1.4 signoff       6fa204f     sign-off         +0.344    0.000    +0.054  0         0      379,402
+part-spare release-1.4 signoff    6fa204f     sign-off         +0.568    0.000    +0.076  0         0      629,918
+top-spare release-1.4 signoff     6fa204f     sign-off         +0.726    0.000    +0.055  0         0      394,363
+part-metal release-1.4 signoff    6fa204f     sign-off         +0.484    0.000    +0.076  0         0      629,918
+top-metal release-1.4 signoff     6fa204f     sign-off         +0.724    0.000    +0.055  0         0      394,363
+top-spare strict antennas         aad56a8-    antenna deck     --        --       --      --        0      394,363
+top-metal strict antennas         aad56a8-    antenna deck     --        --       --      --        0      394,363
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The spare rows (release 1.3) ran on release 1.2's routed databases and the metal rows (release 1.4)
 on the spare rows' databases, in build/w17, a copy of the release 1.2 build; runs/spares_1_3.rst and
 runs/metal_1_4.rst record them. Their sign-off rows ran the frozen, structure, slack and electrical
 checks. A commit with + ran scripts from the working tree.
+
+The release-1.4 rows are the whole release run of 6fa204f (build/rel18), which repeated the
+release-1.3/4 rows of 7c1c503 (build/rel17) and added trk_top_metal's; runs/release_1_3_1_4.rst
+records both. The strict antenna rows ran the kit's antenna deck, each diode counted from the metal
+that joins it, on the record build's tops (build/rec17); their DRC column counts its markers. A commit
+with - ran the working tree just before that commit.
 
 The ECO rows (release 1.2) ran on release 1.1's routed databases in build/w14, a copy of the release
 1.1 build. A commit with + ran scripts that followed it and were committed later (top-eco-2's patch
