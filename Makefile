@@ -96,6 +96,7 @@ include flow/trk_top.mk
 include flow/trk_part_back.mk
 include flow/trk_top_back.mk
 include flow/checks.mk
+include flow/reset_sweeps.mk
 include flow/antenna.mk
 include flow/survivors.mk
 include flow/boundary.mk

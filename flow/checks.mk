@@ -17,10 +17,10 @@ MEMORY_MODELS = $(filter %/RM_IHPSG13_1P_512x64_c2_bm_bist.v %/RM_IHPSG13_1P_cor
   check-flat-timing check-flat-timing-placed check-flat-timing-bad \
   check-floorplan check-floorplan-part check-floorplan-top check-floorplan-bad
 
-checks: check-reset check-scan check-utilization check-currents check-tm2 check-flat-timing check-floorplan \
-  check-boundary check-views check-sdc check-gds
-checks-bad: check-reset-bad check-scan-bad check-utilization-bad check-currents-bad check-tm2-bad \
-  check-flat-timing-bad check-floorplan-bad check-boundary-bad check-views-bad check-sdc-bad \
+checks: check-reset check-reset-sweeps check-scan check-utilization check-currents check-tm2 check-flat-timing \
+  check-floorplan check-boundary check-views check-sdc check-gds
+checks-bad: check-reset-bad check-reset-sweeps-bad check-scan-bad check-utilization-bad check-currents-bad \
+  check-tm2-bad check-flat-timing-bad check-floorplan-bad check-boundary-bad check-views-bad check-sdc-bad \
   gds-merge-bad check-antennas-bad
 
 # $(call file_list,LIST,FILES)
@@ -72,7 +72,7 @@ check-reset-netlist: $(RESET_NETLISTS) $(RESET_BENCH)
 	  $(RESET_DIR)/netlist.log)
 
 # the input queue's count loses its reset value, so corr_ready is unknown after reset
-RESET_BAD_FILE := rtl/trk_part_queue.sv
+RESET_BAD_FILE = $(filter %rtl/trk_part_queue.sv,$(RTL_FILES))
 RESET_BAD_COPY = $(RESET_DIR)/bad/$(notdir $(RESET_BAD_FILE))
 
 check-reset-bad: $(RTL_FILES) $(RESET_BENCH)
