@@ -471,7 +471,8 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
        that ID is a constant. The read during rst_n needs no fix, because section Resets (rst_n
        alone) completes every access from the second pclk edge after rst_n falls with apb_pslverr.
      - bench run reset_apb (STATUS bit 1 read as 1 after presetn), reset_clk (access refused during
-       a long rst_n). DROPS across presetn is not covered, since reset_apb has no drops.
+       a long rst_n), make check-reset-sweeps (DROPS, STATUS and written registers read back after
+       presetn alone, after twelve drops and a swap)
    * - M3
      - Nothing said what rst_n, presetn or both do to the lock count in word 7, to a word 7 write cut
        short, to the enables and to the observation table, while zero_gain checks the flags at the
@@ -539,10 +540,11 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
      - Predates release 1.4, whose change adds only the ID reads. The rest was misread from the run
        table: reset_both runs at both minimum lengths and sweeps both resets across a register write,
        reset_clk sweeps rst_n across a register write and a channel read, and reset_apb sweeps presetn
-       across four kinds of access. The missing sweeps and random starts are left open, because every
-       one of the twelve runs that sign-off allows is in use.
-     - bench runs reset_clk, reset_apb, reset_both. The rst_n sweeps across register and status
-       reads are not covered.
+       across four kinds of access. The missing sweeps and random starts are in a bench of the
+       project's own checks, because every one of the twelve runs that sign-off allows is in use.
+     - bench runs reset_clk, reset_apb, reset_both, make check-reset-sweeps (rst_n swept across a
+       register read, a DROPS read and a PART_STATUS2 read in 0.5 ns steps, 20 resets from random
+       traffic)
    * - M10
      - The command word table said "lock count 10 or more", which reads as the stored count, while a
        stored 9 and a pass give a new count of 10 and set bit 0.

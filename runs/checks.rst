@@ -162,3 +162,48 @@ On the record build (build/rec17), the top of release 1.3 and of release 1.4 gav
 rules, 16 minutes each on one core. ``spare-checks`` and ``metal-checks`` run it; ``make checks-bad``
 runs the bad input, and caught it with the other 28 planted faults on release 1.2's and release 1.3's
 layouts (runs/release_1_3_1_4.rst, section Project checks).
+
+Reset sweeps
+------------
+
+``make check-reset-sweeps`` simulates the RTL with a self-checking bench (tests/reset/
+trk_reset_sweep_tb.sv) whose expectations come from the interface specification, section Resets. It
+covers what the sign-off bench, at its limit of twelve runs, does not: DROPS, STATUS and two written
+registers read back after presetn alone (12 drops and one swap before it), rst_n swept across one read
+of CHAN_WDATA_LO, DROPS and PART_STATUS2 from 40 ns before the access to 40 ns after its undisturbed
+end in 0.5 ns steps, and 20 resets (5 rst_n, 9 presetn, 6 both) at random times after random traffic,
+with seed 20517. At each offset the read must complete within 2,000 pclk cycles, either refused with
+apb_pslverr or answered with the value from before the reset, with no unknown response, and the
+register must read its reset value once the refused accesses are over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 20 25
+
+   * - register read
+     - read length
+     - offsets
+     - refused
+     - answered with its data
+   * - CHAN_WDATA_LO
+     - 159 ns
+     - 479
+     - 246
+     - 233
+   * - DROPS
+     - 199 ns
+     - 559
+     - 349
+     - 210
+   * - PART_STATUS2
+     - 199 ns
+     - 559
+     - 358
+     - 201
+
+It passed on the RTL of releases 1.1 (rtl/), 1.2, 1.3 and 1.4 (the patched copies of the record build,
+build/rec17) at 69e9a58, 13 to 14 s each. ``check-reset-sweeps-bad`` resets partition 0 by presetn as
+well as rst_n, and fails on the DROPS check (``DROPS reads 00000009 after presetn alone, expected
+0000000c``) on every release's RTL. The bench runs on the RTL only, since its sweeps would take too long
+on the top's netlist, and it does not sweep presetn across an access or mix channel operations into the
+random traffic. It did not run in the release runs, which predate it.
