@@ -268,3 +268,9 @@ The GDS of all eight layouts are equal between the record and both release build
 eight digits): trk_part 86dfd701, trk_top ccd95d71, trk_part_eco 7de5df98, trk_top_eco e9b0c440,
 trk_part_spare 738cfa34, trk_top_spare bb72025d, trk_part_metal ce02fd48, trk_top_metal 6d667ea0.
 Releases 1.1 and 1.2's equal those of their own release builds.
+
+The top's configurations run the kit's main DRC rules (590), as release 1.1's and 1.2's do; the
+partition's runs include the extra rules. Copies of trk_top_spare.toml and trk_top_metal.toml with
+extra_rules = true, run with --only drc on the record build's top GDS (which equal both release
+builds'), passed with 862 rules: 3 of 3 items in 1,487 s and 1,468 s. Density rules and metal fill were
+not run at either level.

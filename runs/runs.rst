@@ -138,6 +138,8 @@ part-metal release-1.4 signoff    6fa204f     sign-off         +0.484    0.000  
 top-metal release-1.4 signoff     6fa204f     sign-off         +0.724    0.000    +0.055  0         0      394,363
 top-spare strict antennas         aad56a8-    antenna deck     --        --       --      --        0      394,363
 top-metal strict antennas         aad56a8-    antenna deck     --        --       --      --        0      394,363
+top-spare DRC, extra rules        69e9a58     sign-off (drc)   --        --       --      --        0      394,363
+top-metal DRC, extra rules        69e9a58     sign-off (drc)   --        --       --      --        0      394,363
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The spare rows (release 1.3) ran on release 1.2's routed databases and the metal rows (release 1.4)
