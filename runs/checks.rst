@@ -159,7 +159,8 @@ passed that layout (0 markers, run by hand); the check fails it with 12 markers 
 TopMetal2, two gates each).
 
 On the record build (build/rec17), the top of release 1.3 and of release 1.4 gave 0 markers in 31
-rules, 16 minutes each on one core. ``spare-checks`` and ``metal-checks`` run it; ``make checks-bad``
+rules, 16 minutes each on one core, and so did the release run at ea6b928 (build/rel19). ``spare-checks``
+and ``metal-checks`` run it; ``make checks-bad``
 runs the bad input, and caught it with the other 28 planted faults on release 1.2's and release 1.3's
 layouts (runs/release_1_3_1_4.rst, section Project checks).
 
@@ -206,4 +207,5 @@ build/rec17) at 69e9a58, 13 to 14 s each. ``check-reset-sweeps-bad`` resets part
 well as rst_n, and fails on the DROPS check (``DROPS reads 00000009 after presetn alone, expected
 0000000c``) on every release's RTL. The bench runs on the RTL only, since its sweeps would take too long
 on the top's netlist, and it does not sweep presetn across an access or mix channel operations into the
-random traffic. It did not run in the release runs, which predate it.
+random traffic. The release run at ea6b928 (build/rel19) ran it in the checks of all four releases,
+with the same figures.

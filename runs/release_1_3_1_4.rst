@@ -186,8 +186,8 @@ The strict antenna check (``make check-antennas``, added at aad56a8 and run by `
 that joins it, on the top's merged GDS of release 1.3 and of release 1.4 in the record build: 0
 markers in 31 rules on both (16 minutes each on one core). Both runs used the working tree just before
 aad56a8, whose files differ from it at most in the wording of the PASS line. The same rewritten deck,
-run by hand on release 1.4's partition GDS, also found no marker (8 minutes). The check did not run
-in the release runs, which predate it; their top GDS equal the record build's.
+run by hand on release 1.4's partition GDS, also found no marker (8 minutes). The second release run
+below ran it in the checks of releases 1.3 and 1.4, with the same result.
 
 Hand-off
 --------
@@ -268,6 +268,14 @@ The GDS of all eight layouts are equal between the record and both release build
 eight digits): trk_part 86dfd701, trk_top ccd95d71, trk_part_eco 7de5df98, trk_top_eco e9b0c440,
 trk_part_spare 738cfa34, trk_top_spare bb72025d, trk_part_metal ce02fd48, trk_top_metal 6d667ea0.
 Releases 1.1 and 1.2's equal those of their own release builds.
+
+A second release run, with the same command on a clean clone of ea6b928 in a fresh build folder
+(build/rel19), ran the checks added since: the strict antenna check (aad56a8) and the reset sweeps
+(69e9a58). It built the layouts in 7 minutes, gave SIGNOFF PASS under --release for all eight
+configurations with the same checks, figures and record results as build/rel18, and ended after 116
+minutes, exit 0, with every release's checks passed: the reset sweeps on all four releases' RTL (1,597
+offsets, 20 random resets) and the strict antenna check on the top of releases 1.3 and 1.4 (0 markers
+in 31 rules each). Its eight GDS equal those above.
 
 The top's configurations run the kit's main DRC rules (590), as release 1.1's and 1.2's do; the
 partition's runs include the extra rules. Copies of trk_top_spare.toml and trk_top_metal.toml with

@@ -140,6 +140,14 @@ top-spare strict antennas         aad56a8-    antenna deck     --        --     
 top-metal strict antennas         aad56a8-    antenna deck     --        --       --      --        0      394,363
 top-spare DRC, extra rules        69e9a58     sign-off (drc)   --        --       --      --        0      394,363
 top-metal DRC, extra rules        69e9a58     sign-off (drc)   --        --       --      --        0      394,363
+part release-1.4b base signoff    ea6b928     sign-off         +0.568    0.000    +0.047  0         0      612,690
+top release-1.4b base signoff     ea6b928     sign-off         +0.802    0.000    +0.054  0         0      379,257
+part-eco release-1.4b signoff     ea6b928     sign-off         +0.568    0.000    +0.045  0         0      613,280
+top-eco release-1.4b signoff      ea6b928     sign-off         +0.344    0.000    +0.054  0         0      379,402
+part-spare release-1.4b signoff   ea6b928     sign-off         +0.568    0.000    +0.076  0         0      629,918
+top-spare release-1.4b signoff    ea6b928     sign-off         +0.726    0.000    +0.055  0         0      394,363
+part-metal release-1.4b signoff   ea6b928     sign-off         +0.484    0.000    +0.076  0         0      629,918
+top-metal release-1.4b signoff    ea6b928     sign-off         +0.724    0.000    +0.055  0         0      394,363
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The spare rows (release 1.3) ran on release 1.2's routed databases and the metal rows (release 1.4)
@@ -149,7 +157,8 @@ checks. A commit with + ran scripts from the working tree.
 
 The release-1.4 rows are the whole release run of 6fa204f (build/rel18), which repeated the
 release-1.3/4 rows of 7c1c503 (build/rel17) and added trk_top_metal's; runs/release_1_3_1_4.rst
-records both. The strict antenna rows ran the kit's antenna deck, each diode counted from the metal
+records both. The release-1.4b rows are the second whole release run, of ea6b928 (build/rel19), with
+the strict antenna check and the reset sweeps in its checks. The strict antenna rows ran the kit's antenna deck, each diode counted from the metal
 that joins it, on the record build's tops (build/rec17); their DRC column counts its markers. A commit
 with - ran the working tree just before that commit.
 
