@@ -162,7 +162,9 @@ On the record build (build/rec17), the top of release 1.3 and of release 1.4 gav
 rules, 16 minutes each on one core, and so did the release run at ea6b928 (build/rel19). ``spare-checks``
 and ``metal-checks`` run it; ``make checks-bad``
 runs the bad input, and caught it with the other 28 planted faults on release 1.2's and release 1.3's
-layouts (runs/release_1_3_1_4.rst, section Project checks).
+layouts of the record build (runs/release_1_3_1_4.rst, section Project checks). In the release build
+of ea6b928 (build/rel19), ``make checks-bad`` caught all 30 planted faults, those of the reset sweeps
+and of this check included, on the layouts of each of releases 1.1 to 1.4.
 
 Reset sweeps
 ------------

@@ -275,7 +275,10 @@ A second release run, with the same command on a clean clone of ea6b928 in a fre
 configurations with the same checks, figures and record results as build/rel18, and ended after 116
 minutes, exit 0, with every release's checks passed: the reset sweeps on all four releases' RTL (1,597
 offsets, 20 random resets) and the strict antenna check on the top of releases 1.3 and 1.4 (0 markers
-in 31 rules each). Its eight GDS equal those above.
+in 31 rules each). Its eight GDS equal those above. ``make checks-bad`` then ran in the same build on
+the layouts of every release (``make checks-bad``, then ``eco-run``, ``spare-run`` and ``metal-run``
+with ``ECO_TARGETS=checks-bad``) and caught all 30 planted faults of each, the reset sweeps' and the
+strict antenna check's included.
 
 The top's configurations run the kit's main DRC rules (590), as release 1.1's and 1.2's do; the
 partition's runs include the extra rules. Copies of trk_top_spare.toml and trk_top_metal.toml with
