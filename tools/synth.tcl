@@ -40,7 +40,12 @@ if {[llength $clock_gates] > 0} {
 }
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
-synthesize -stages $out_dir/stages -removed $out_dir/removed.txt
+# effort and goal of one release, where its make settings give them
+set synth_options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+  set synth_options $::env(SYNTH_OPTIONS)
+}
+synthesize {*}$synth_options -stages $out_dir/stages -removed $out_dir/removed.txt
 
 # results
 report_results > $out_dir/results.txt

@@ -4,6 +4,7 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 TOOL_THREADS ?= 4
+SYNTH_OPTIONS ?=
 EQUIVALENCE_WALL_S ?= 900
 
 # run-time macro list
@@ -17,7 +18,7 @@ define synthesize
 	SYNTH_TOP=$1 SYNTH_SDC=$2 SYNTH_BLACKBOXES="$3" SYNTH_DIR=$4 \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
-	SYNTH_RESETS="$(RESETS_$1)" SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	SYNTH_RESETS="$(RESETS_$1)" SDC_HELPER_DIR=$(SDC_HELPER_DIR) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	$(SYNTHESIS) $(or $5,tools/synth.tcl) > $4/synth.log 2>&1 || (tail -20 $4/synth.log; false)
 	@grep -h "FLOW-040\|PROOF-001" $4/synth.log
 	@cat $4/counts.txt
@@ -30,10 +31,10 @@ UNIT_DIR = $(SYNTH_DIR)/units
 UNIT_SUMMARY := unit sizes
 
 $(UNIT_DIR)/trk_part/trk_part.paths.v: $(SYNTH_DIR)/trk_part/inputs.sum tools/unit_sizes.tcl
-	$(call synthesize,trk_part,constraints/trk_part.func.sdc,,$(@D),tools/unit_sizes.tcl)
+	$(call synthesize,trk_part,$(SDC_DIR)/trk_part.func.sdc,,$(@D),tools/unit_sizes.tcl)
 
 $(UNIT_DIR)/trk_top/trk_top.paths.v: $(SYNTH_DIR)/trk_top/inputs.sum tools/unit_sizes.tcl
-	$(call synthesize,trk_top,constraints/trk_top.func.sdc,trk_part,$(@D),tools/unit_sizes.tcl)
+	$(call synthesize,trk_top,$(SDC_DIR)/trk_top.func.sdc,trk_part,$(@D),tools/unit_sizes.tcl)
 
 # $(call unit_sizes,TOP,FLAT_NETLIST,COUNTS_FOLDER,LOG)
 unit_sizes = $(PYTHON_EXE) scripts/unit_sizes.py --top $1 --units scripts/unit_sizes.$1.txt \
