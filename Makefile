@@ -38,6 +38,9 @@ SYNTH_DONT_USE := $(filter-out sg13g2_slgcp_1,$(DONT_USE_CELLS)) \
 OUTLINE := 1.1e
 OUTLINE_STAMP := $(BUILD)/outline.txt
 
+# constraints of each level and mode; release 1.5's speed grade has its own set
+SDC_DIR := constraints
+
 # design
 RESETS_trk_part := rst_n
 RESETS_trk_top := rst_n presetn
@@ -69,21 +72,29 @@ $(OUTLINE_STAMP): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(TECH_DIR)/macros.mk
+# The options' text is an input like a file, so that a release that sets its
+# own reruns synthesis when they change.
+SYNTH_OPTIONS_STAMP := $(SYNTH_DIR)/options.txt
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(TECH_DIR)/macros.mk $(SYNTH_OPTIONS_STAMP)
 
-$(SYNTH_DIR)/trk_part/inputs.sum: $(SYNTH_INPUTS) constraints/trk_part.func.sdc \
-  constraints/trk_part.common.sdc FORCE
+$(SYNTH_OPTIONS_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo "$(SYNTH_OPTIONS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/trk_part/inputs.sum: $(SYNTH_INPUTS) $(SDC_DIR)/trk_part.func.sdc \
+  $(SDC_DIR)/trk_part.common.sdc FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(SYNTH_DIR)/trk_part/trk_part.v: $(SYNTH_DIR)/trk_part/inputs.sum
-	$(call synthesize,trk_part,constraints/trk_part.func.sdc,,$(@D))
+	$(call synthesize,trk_part,$(SDC_DIR)/trk_part.func.sdc,,$(@D))
 
-$(SYNTH_DIR)/trk_top/inputs.sum: $(SYNTH_INPUTS) constraints/trk_top.func.sdc \
-  constraints/trk_top.common.sdc FORCE
+$(SYNTH_DIR)/trk_top/inputs.sum: $(SYNTH_INPUTS) $(SDC_DIR)/trk_top.func.sdc \
+  $(SDC_DIR)/trk_top.common.sdc FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(SYNTH_DIR)/trk_top/trk_top.v: $(SYNTH_DIR)/trk_top/inputs.sum
-	$(call synthesize,trk_top,constraints/trk_top.func.sdc,trk_part,$(@D))
+	$(call synthesize,trk_top,$(SDC_DIR)/trk_top.func.sdc,trk_part,$(@D))
 
 synth: $(SYNTH_DIR)/trk_part/trk_part.v $(SYNTH_DIR)/trk_top/trk_top.v
 
@@ -119,6 +130,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/g125.mk
 
 # every level from its sources to GDS and the whole sign-off run of each:
 # release 1.1's layouts, then the ECO layouts of release 1.2, the spare

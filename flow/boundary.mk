@@ -12,7 +12,7 @@ BOUNDARY_RUNS := $(BOUNDARY_CORNERS:%=check-boundary-%) check-boundary-bad
 BOUNDARY_SPEF_slow := slow_1p08V_125C.spef
 BOUNDARY_SPEF_fast := fast_1p32V_m40C.spef
 
-$(BOUNDARY_RUNS): export SDC_FILE = $(abspath constraints/trk_top.func.sdc)
+$(BOUNDARY_RUNS): export SDC_FILE = $(abspath $(SDC_DIR)/trk_top.func.sdc)
 $(BOUNDARY_RUNS): export TOP_NETLIST = $(abspath $(TOP_DIR)/final/trk_top.v)
 $(BOUNDARY_RUNS): export PART_NETLIST = $(abspath $(PART_DIR)/final/trk_part.v)
 $(BOUNDARY_RUNS): export PART_LEF = $(abspath $(PART_DIR)/final/trk_part.lef)

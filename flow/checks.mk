@@ -224,7 +224,7 @@ $(FLAT_RUNS): export PART_SPEF_SLOW = $(abspath $(SIGNOFF_DIR)/trk_part/parasiti
 $(FLAT_RUNS): export PART_SPEF_FAST = $(abspath $(SIGNOFF_DIR)/trk_part/parasitics/fast_1p32V_m40C.spef)
 
 $(FLAT_FINAL) $(FLAT_PLACED): export MODE = $*
-$(FLAT_FINAL) $(FLAT_PLACED): export SDC_FILE = $(abspath constraints/trk_top.$*.sdc)
+$(FLAT_FINAL) $(FLAT_PLACED): export SDC_FILE = $(abspath $(SDC_DIR)/trk_top.$*.sdc)
 
 $(FLAT_FINAL): export PARASITICS = extracted
 $(FLAT_FINAL): export TOP_NETLIST = $(abspath $(TOP_DIR)/final/trk_top.v)
@@ -254,9 +254,9 @@ check-flat-timing-bad: export SDC_FILE = $(abspath $(FLAT_DIR)/bad/trk_top.func.
 check-flat-timing-bad: export REPORT_DIR = $(abspath $(FLAT_DIR)/bad)
 check-flat-timing-bad: $(TOP_DIR)/5_place.v $(PART_DIR)/5_place.v
 	@mkdir -p $(FLAT_DIR)/bad
-	sed 's/^set clk_period 8.695$$/set clk_period 2.0/' constraints/trk_top.func.sdc > $(FLAT_DIR)/bad/trk_top.func.sdc
-	cp constraints/trk_top.common.sdc $(FLAT_DIR)/bad/
-	@! cmp -s constraints/trk_top.func.sdc $(FLAT_DIR)/bad/trk_top.func.sdc \
+	sed 's/^set clk_period [0-9.]*$$/set clk_period 2.0/' $(SDC_DIR)/trk_top.func.sdc > $(FLAT_DIR)/bad/trk_top.func.sdc
+	cp $(SDC_DIR)/trk_top.common.sdc $(FLAT_DIR)/bad/
+	@! cmp -s $(SDC_DIR)/trk_top.func.sdc $(FLAT_DIR)/bad/trk_top.func.sdc \
 	  || (echo "$(FLAT_SUMMARY): the planted fault no longer applies"; false)
 	$(call expect_failure,$(FLAT_SUMMARY),$(call layout_script,scripts/flat_timing.tcl,$(FLAT_DIR)/bad/func.log,$(CHECK_THREADS)),\
 	  $(FLAT_DIR)/bad/func.log)

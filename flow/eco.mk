@@ -73,14 +73,14 @@ ECO_SCRIPT := flow/eco/eco.tcl
 define eco_stage
 $2/13_eco_route.odb: export ECO_LEVEL := $1
 $2/13_eco_route.odb: export ECO_PATCH = $$(abspath $2/patch.tcl)
-$2/13_eco_route.odb: export SDC_FILE := $$(abspath constraints/$1.func.sdc)
+$2/13_eco_route.odb: export SDC_FILE := $$(abspath $(SDC_DIR)/$1.func.sdc)
 $2/13_eco_route.odb: export REPORT_DIR := $$(abspath $2/reports)
 $2/13_eco_route.odb: $3/8_final.odb $2/patch.tcl $(ECO_SCRIPT) flow/$1/settings.tcl
 	$$(call layout_stage,$(ECO_SCRIPT),$2/13_eco_route,$$<)
 	@cat $2/reports/eco_summary.txt
 
-$2/8_final.odb: export SDC_FILE := $$(abspath constraints/$1.func.sdc)
-$2/8_final.odb: export SHIFT_SDC_FILE := $$(abspath constraints/$1.shift.sdc)
+$2/8_final.odb: export SDC_FILE := $$(abspath $(SDC_DIR)/$1.func.sdc)
+$2/8_final.odb: export SHIFT_SDC_FILE := $$(abspath $(SDC_DIR)/$1.shift.sdc)
 $2/8_final.odb: export REPORT_DIR := $$(abspath $2/reports)
 $2/8_final.odb: $2/13_eco_route.odb flow/$1/finish.tcl
 	$$(call layout_stage,flow/$1/finish.tcl,$2/8_final,$$<)

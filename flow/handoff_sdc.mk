@@ -19,12 +19,12 @@ handoff-sdc: $(PART_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
 $(PART_HANDOFF_SDC): private export STAGE_INPUT = $(abspath $(PART_DIR)/8_final.odb)
 $(PART_HANDOFF_SDC): private export SLOW_SPEF = $(abspath $(SDC_PART_SLOW_SPEF))
 $(PART_HANDOFF_SDC): private export FAST_SPEF = $(abspath $(SDC_PART_FAST_SPEF))
-$(PART_HANDOFF_SDC): private export SDC_FILE = $(abspath constraints/trk_part.$*.sdc)
+$(PART_HANDOFF_SDC): private export SDC_FILE = $(abspath $(SDC_DIR)/trk_part.$*.sdc)
 $(PART_HANDOFF_SDC): private export SDC_OUTPUT = $(abspath $@)
 
 $(PART_HANDOFF_SDC): $(PART_FINAL_DIR)/trk_part.%.sdc: $(PART_DIR)/8_final.odb \
-  $(SDC_PART_SLOW_SPEF) $(SDC_PART_FAST_SPEF) constraints/trk_part.%.sdc \
-  constraints/trk_part.common.sdc flow/common/write_sdc.tcl
+  $(SDC_PART_SLOW_SPEF) $(SDC_PART_FAST_SPEF) $(SDC_DIR)/trk_part.%.sdc \
+  $(SDC_DIR)/trk_part.common.sdc flow/common/write_sdc.tcl
 	@mkdir -p $(@D) $(PART_DIR)/logs
 	$(call layout_script,flow/common/write_sdc.tcl,$(PART_DIR)/logs/handoff_sdc_$*.log,$(SDC_THREADS)) \
 	  || (tail -20 $(PART_DIR)/logs/handoff_sdc_$*.log; false)
@@ -34,7 +34,7 @@ $(PART_HANDOFF_SDC): $(PART_FINAL_DIR)/trk_part.%.sdc: $(PART_DIR)/8_final.odb \
 $(TOP_HANDOFF_SDC): private export STAGE_INPUT = $(abspath $(TOP_DIR)/8_final.odb)
 $(TOP_HANDOFF_SDC): private export SLOW_SPEF = $(abspath $(SDC_TOP_SLOW_SPEF))
 $(TOP_HANDOFF_SDC): private export FAST_SPEF = $(abspath $(SDC_TOP_FAST_SPEF))
-$(TOP_HANDOFF_SDC): private export SDC_FILE = $(abspath constraints/trk_top.$*.sdc)
+$(TOP_HANDOFF_SDC): private export SDC_FILE = $(abspath $(SDC_DIR)/trk_top.$*.sdc)
 $(TOP_HANDOFF_SDC): private export SDC_OUTPUT = $(abspath $@)
 $(TOP_HANDOFF_SDC): private export MACRO_SLOW_LIBS := $(MACRO_SLOW_LIBS) \
   $(abspath $(TOP_PART_VIEW_DIR)/trk_part_slow.lib)
@@ -42,8 +42,8 @@ $(TOP_HANDOFF_SDC): private export MACRO_FAST_LIBS := $(MACRO_FAST_LIBS) \
   $(abspath $(TOP_PART_VIEW_DIR)/trk_part_fast.lib)
 
 $(TOP_HANDOFF_SDC): $(TOP_FINAL_DIR)/trk_top.%.sdc: $(TOP_DIR)/8_final.odb \
-  $(SDC_TOP_SLOW_SPEF) $(SDC_TOP_FAST_SPEF) $(SDC_PART_VIEWS) constraints/trk_top.%.sdc \
-  constraints/trk_top.common.sdc flow/common/write_sdc.tcl
+  $(SDC_TOP_SLOW_SPEF) $(SDC_TOP_FAST_SPEF) $(SDC_PART_VIEWS) $(SDC_DIR)/trk_top.%.sdc \
+  $(SDC_DIR)/trk_top.common.sdc flow/common/write_sdc.tcl
 	@mkdir -p $(@D) $(TOP_DIR)/logs
 	$(call layout_script,flow/common/write_sdc.tcl,$(TOP_DIR)/logs/handoff_sdc_$*.log,$(SDC_THREADS)) \
 	  || (tail -20 $(TOP_DIR)/logs/handoff_sdc_$*.log; false)
@@ -83,19 +83,19 @@ $(SDC_TOP_REFERENCES) $(SDC_TOP_CHECKS): private export MACRO_FAST_LIBS := $(MAC
 $(SDC_PART_REFERENCES) $(SDC_TOP_REFERENCES): private export SDC_ROLE := reference
 $(SDC_PART_REFERENCES) $(SDC_TOP_REFERENCES): private export SLACK_FILE = $(abspath $@)
 $(SDC_PART_REFERENCES): private export STAGE_INPUT = $(abspath $(PART_DIR)/8_final.odb)
-$(SDC_PART_REFERENCES): private export SDC_FILE = $(abspath constraints/trk_part.$*.sdc)
+$(SDC_PART_REFERENCES): private export SDC_FILE = $(abspath $(SDC_DIR)/trk_part.$*.sdc)
 $(SDC_TOP_REFERENCES): private export STAGE_INPUT = $(abspath $(TOP_DIR)/8_final.odb)
-$(SDC_TOP_REFERENCES): private export SDC_FILE = $(abspath constraints/trk_top.$*.sdc)
+$(SDC_TOP_REFERENCES): private export SDC_FILE = $(abspath $(SDC_DIR)/trk_top.$*.sdc)
 
 $(SDC_PART_REFERENCES): $(SDC_CHECK_DIR)/trk_part.%.reference: $(PART_DIR)/8_final.odb \
-  $(SDC_PART_SLOW_SPEF) $(SDC_PART_FAST_SPEF) constraints/trk_part.%.sdc \
-  constraints/trk_part.common.sdc scripts/check_sdc.tcl
+  $(SDC_PART_SLOW_SPEF) $(SDC_PART_FAST_SPEF) $(SDC_DIR)/trk_part.%.sdc \
+  $(SDC_DIR)/trk_part.common.sdc scripts/check_sdc.tcl
 	@mkdir -p $(@D)
 	$(call sdc_session,$(@D)/trk_part.$*.reference.log) || (tail -5 $(@D)/trk_part.$*.reference.log; false)
 
 $(SDC_TOP_REFERENCES): $(SDC_CHECK_DIR)/trk_top.%.reference: $(TOP_DIR)/8_final.odb \
-  $(SDC_TOP_SLOW_SPEF) $(SDC_TOP_FAST_SPEF) $(SDC_PART_VIEWS) constraints/trk_top.%.sdc \
-  constraints/trk_top.common.sdc scripts/check_sdc.tcl
+  $(SDC_TOP_SLOW_SPEF) $(SDC_TOP_FAST_SPEF) $(SDC_PART_VIEWS) $(SDC_DIR)/trk_top.%.sdc \
+  $(SDC_DIR)/trk_top.common.sdc scripts/check_sdc.tcl
 	@mkdir -p $(@D)
 	$(call sdc_session,$(@D)/trk_top.$*.reference.log) || (tail -5 $(@D)/trk_top.$*.reference.log; false)
 

@@ -53,14 +53,14 @@ METAL_SCRIPTS := flow/metal/metal.tcl flow/spare/plan.tcl
 # $(call metal_stage,LEVEL,METAL_FOLDER,START_FOLDER)
 define metal_stage
 $2/13_metal_route.odb: export METAL_LEVEL := $1
-$2/13_metal_route.odb: export SDC_FILE := $$(abspath constraints/$1.func.sdc)
+$2/13_metal_route.odb: export SDC_FILE := $$(abspath $(SDC_DIR)/$1.func.sdc)
 $2/13_metal_route.odb: export REPORT_DIR := $$(abspath $2/reports)
 $2/13_metal_route.odb: $3/8_final.odb $(METAL_SCRIPTS) flow/metal/$1.fix.tcl flow/$1/settings.tcl
 	$$(call layout_stage,flow/metal/metal.tcl,$2/13_metal_route,$$<)
 	@cat $2/reports/metal_summary.txt
 
-$2/8_final.odb: export SDC_FILE := $$(abspath constraints/$1.func.sdc)
-$2/8_final.odb: export SHIFT_SDC_FILE := $$(abspath constraints/$1.shift.sdc)
+$2/8_final.odb: export SDC_FILE := $$(abspath $(SDC_DIR)/$1.func.sdc)
+$2/8_final.odb: export SHIFT_SDC_FILE := $$(abspath $(SDC_DIR)/$1.shift.sdc)
 $2/8_final.odb: export REPORT_DIR := $$(abspath $2/reports)
 $2/8_final.odb: $2/13_metal_route.odb flow/$1/finish.tcl
 	$$(call layout_stage,flow/$1/finish.tcl,$2/8_final,$$<)

@@ -19,7 +19,7 @@ ifndef ECO_MODE
 # $(call spare_stage,LEVEL,SPARE_FOLDER,START_FOLDER)
 define spare_stage
 $2/13_spare_route.odb: export SPARE_LEVEL := $1
-$2/13_spare_route.odb: export SDC_FILE := $$(abspath constraints/$1.func.sdc)
+$2/13_spare_route.odb: export SDC_FILE := $$(abspath $(SDC_DIR)/$1.func.sdc)
 $2/13_spare_route.odb: export REPORT_DIR := $$(abspath $2/reports)
 $2/13_spare_route.odb: export START_SPEF_SLOW := $$(abspath $3/9_extract_slow.spef)
 $2/13_spare_route.odb: export START_SPEF_FAST := $$(abspath $3/9_extract_fast.spef)
@@ -27,8 +27,8 @@ $2/13_spare_route.odb: $3/8_final.odb $3/9_extract_slow.spef $3/9_extract_fast.s
 	$$(call layout_stage,flow/spare/spares.tcl,$2/13_spare_route,$$<)
 	@cat $2/reports/spare_summary.txt
 
-$2/8_final.odb: export SDC_FILE := $$(abspath constraints/$1.func.sdc)
-$2/8_final.odb: export SHIFT_SDC_FILE := $$(abspath constraints/$1.shift.sdc)
+$2/8_final.odb: export SDC_FILE := $$(abspath $(SDC_DIR)/$1.func.sdc)
+$2/8_final.odb: export SHIFT_SDC_FILE := $$(abspath $(SDC_DIR)/$1.shift.sdc)
 $2/8_final.odb: export REPORT_DIR := $$(abspath $2/reports)
 $2/8_final.odb: $2/13_spare_route.odb flow/$1/finish.tcl
 	$$(call layout_stage,flow/$1/finish.tcl,$2/8_final,$$<)

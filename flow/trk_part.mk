@@ -1,11 +1,11 @@
 PART_DIR := $(BUILD)/trk_part
 PART_NETLIST := $(SYNTH_DIR)/trk_part/trk_part.v
-PART_SDC := constraints/trk_part.func.sdc
+PART_SDC := $(SDC_DIR)/trk_part.func.sdc
 SCAN_SWAP_SCRIPT := flow/common/scan_swap.tcl
 SCAN_STITCH_SCRIPT := flow/common/scan_stitch.tcl
 
 PART_SHARED := $(OUTLINE_STAMP) flow/common/stage.tcl flow/trk_part/settings.tcl flow/trk_part/pin_order.txt $(PART_SDC) \
-  constraints/trk_part.common.sdc $(TECH_DIR)/macros.mk
+  $(SDC_DIR)/trk_part.common.sdc $(TECH_DIR)/macros.mk
 PART_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_place
 
 .PHONY: part-floorplan part-place part-equivalence part-inventory part-check part-picture clean-part

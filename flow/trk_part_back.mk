@@ -1,11 +1,11 @@
 ifndef PART_BACK_STAGES
 
 PART_FINAL_DIR := $(PART_DIR)/final
-PART_SHIFT_SDC := constraints/trk_part.shift.sdc
+PART_SHIFT_SDC := $(SDC_DIR)/trk_part.shift.sdc
 PART_BACK_STAGES := 6_cts 7_route 8_final
 PART_BACK_SHARED := $(OUTLINE_STAMP) flow/common/stage.tcl flow/common/corners.tcl flow/trk_part/settings.tcl \
   flow/trk_part/pin_order.txt \
-  $(PART_SDC) $(PART_SHIFT_SDC) constraints/trk_part.common.sdc $(TECH_DIR)/macros.mk
+  $(PART_SDC) $(PART_SHIFT_SDC) $(SDC_DIR)/trk_part.common.sdc $(TECH_DIR)/macros.mk
 PART_SIGNOFF_OUT := $(BUILD)/signoff
 PART_SIGNOFF_CONFIG ?= signoff/trk_part.toml
 
@@ -35,8 +35,10 @@ $(PART_BACK_FILES): export SDC_FILE := $(abspath $(PART_SDC))
 $(PART_BACK_FILES): export SHIFT_SDC_FILE := $(abspath $(PART_SHIFT_SDC))
 $(PART_BACK_FILES): export REPORT_DIR := $(abspath $(PART_DIR)/reports)
 
-# On the ECO folders (ECO_MODE) the final database comes from the ECO stage.
-ifndef ECO_MODE
+# On the ECO folders (ECO_MODE) the final database comes from the ECO stage,
+# and a top built on a partition finished elsewhere (PART_FROZEN) takes it as
+# it stands.
+ifeq ($(ECO_MODE)$(PART_FROZEN),)
 $(PART_DIR)/6_cts.odb $(PART_DIR)/6_cts.def &: $(PART_DIR)/5_place.odb $(PART_DIR)/stamps/6_cts.sum
 	$(call layout_stage,flow/trk_part/cts.tcl,$(PART_DIR)/6_cts,$<)
 	@cat $(PART_DIR)/reports/6_cts_summary.txt

@@ -1,6 +1,6 @@
 TOP_DIR := $(BUILD)/trk_top
 TOP_NETLIST := $(SYNTH_DIR)/trk_top/trk_top.v
-TOP_SDC := constraints/trk_top.func.sdc
+TOP_SDC := $(SDC_DIR)/trk_top.func.sdc
 
 # partition views
 # The routed partition's views serve once they exist. Until then views of the
@@ -17,11 +17,11 @@ endif
 
 $(TOP_DIR)/partition/trk_part.lef $(TOP_DIR)/partition/trk_part_slow.lib: export SDC_FILE := $(abspath $(PART_SDC))
 $(TOP_DIR)/partition/trk_part.lef $(TOP_DIR)/partition/trk_part_slow.lib &: $(PART_DIR)/5_place.odb \
-  flow/trk_top/partition_views.tcl flow/common/stage.tcl $(PART_SDC) constraints/trk_part.common.sdc
+  flow/trk_top/partition_views.tcl flow/common/stage.tcl $(PART_SDC) $(SDC_DIR)/trk_part.common.sdc
 	$(call layout_stage,flow/trk_top/partition_views.tcl,$(TOP_DIR)/partition/trk_part,$(abspath $<))
 
 TOP_COMMON_INPUTS := $(OUTLINE_STAMP) flow/common/stage.tcl flow/trk_top/settings.tcl $(TOP_SDC) \
-  constraints/trk_top.common.sdc $(TECH_DIR)/macros.mk $(TOP_PART_LEF) $(TOP_PART_LIB)
+  $(SDC_DIR)/trk_top.common.sdc $(TECH_DIR)/macros.mk $(TOP_PART_LEF) $(TOP_PART_LIB)
 TOP_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_place
 
 .PHONY: top-floorplan top-place top-early part-early clean-top

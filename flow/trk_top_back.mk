@@ -1,11 +1,11 @@
 ifndef TOP_BACK_STAGES
 
 TOP_FINAL_DIR := $(TOP_DIR)/final
-TOP_SHIFT_SDC := constraints/trk_top.shift.sdc
+TOP_SHIFT_SDC := $(SDC_DIR)/trk_top.shift.sdc
 TOP_BACK_STAGES := 6_cts 7_route 8_final
 TOP_PART_VIEW_DIR := $(PART_DIR)/final
 TOP_BACK_SHARED := $(OUTLINE_STAMP) flow/common/stage.tcl flow/common/corners.tcl flow/trk_top/settings.tcl \
-  $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/trk_top.common.sdc $(TECH_DIR)/macros.mk \
+  $(TOP_SDC) $(TOP_SHIFT_SDC) $(SDC_DIR)/trk_top.common.sdc $(TECH_DIR)/macros.mk \
   $(TOP_PART_VIEW_DIR)/trk_part_slow.lib $(TOP_PART_VIEW_DIR)/trk_part_fast.lib
 TOP_SIGNOFF_OUT := $(BUILD)/signoff
 TOP_SIGNOFF_CONFIG ?= signoff/trk_top.toml

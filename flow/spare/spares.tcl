@@ -66,7 +66,12 @@ proc touch_net {net} {
 # in free sites beside their drivers, with every start cell locked.
 puts [format "start: slow setup %.3f, fast hold %.3f" \
   [corner_worst_slack slow max] [corner_worst_slack fast min]]
-set margin_file [file join $::env(FLOW_DIR) spare $level.margin.tcl]
+# A build may name its own file; release 1.3's are the default.
+if {[info exists ::env(SPARE_MARGIN_FILE)] && $::env(SPARE_MARGIN_FILE) ne ""} {
+  set margin_file $::env(SPARE_MARGIN_FILE)
+} else {
+  set margin_file [file join $::env(FLOW_DIR) spare $level.margin.tcl]
+}
 set margin_buffers {}
 source $margin_file
 foreach inst [$block getInsts] {

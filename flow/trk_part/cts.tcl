@@ -64,6 +64,9 @@ set setup_margin 0.10
 set hold_margin 0.05
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+if {$area_recovery_pct > 0} {
+  repair_timing -recover_power $area_recovery_pct -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # scan shift hold

@@ -79,3 +79,12 @@ set place_density 0.60
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set tie_separation 10.0
 set output_buffer_cell sg13g2_buf_8
+
+# speed grade
+# At 8.0 ns setup repair buffers and sizes up far more than at 8.695 ns. Slack
+# above the stage's margin then goes back to area by sizing down, so that the
+# cells and the spares stay within the utilization band.
+set area_recovery_pct 0
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g125"} {
+  set area_recovery_pct 100
+}
