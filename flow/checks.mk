@@ -63,12 +63,12 @@ check-reset: check-reset-rtl check-reset-netlist
 
 check-reset-rtl: $(RTL_FILES) $(RESET_BENCH)
 	$(call file_list,$(RESET_DIR)/rtl.f,$(RTL_FILES) $(CELL_MODELS) $(MEMORY_MODELS) $(RESET_BENCH))
-	$(call checked_run,$(RESET_SUMMARY),$(call simulate,$(RESET_DIR)/rtl.f,trk_reset_tb,$(RESET_DIR)/rtl.log),\
+	$(call checked_run,$(RESET_SUMMARY),$(call simulate,$(RESET_DIR)/rtl.f,trk_reset_tb,$(RESET_DIR)/rtl.log,$(RESET_SIM_OPTIONS)),\
 	  $(RESET_DIR)/rtl.log)
 
 check-reset-netlist: $(RESET_NETLISTS) $(RESET_BENCH)
 	$(call file_list,$(RESET_DIR)/netlist.f,$(RESET_NETLISTS) $(CELL_MODELS) $(MEMORY_MODELS) $(RESET_BENCH))
-	$(call checked_run,$(RESET_SUMMARY),$(call simulate,$(RESET_DIR)/netlist.f,trk_reset_tb,$(RESET_DIR)/netlist.log),\
+	$(call checked_run,$(RESET_SUMMARY),$(call simulate,$(RESET_DIR)/netlist.f,trk_reset_tb,$(RESET_DIR)/netlist.log,$(RESET_SIM_OPTIONS)),\
 	  $(RESET_DIR)/netlist.log)
 
 # the input queue's count loses its reset value, so corr_ready is unknown after reset
@@ -82,7 +82,7 @@ check-reset-bad: $(RTL_FILES) $(RESET_BENCH)
 	  || (echo "$(RESET_SUMMARY): the planted fault no longer applies to $(RESET_BAD_FILE)"; false)
 	$(call file_list,$(RESET_DIR)/bad.f,$(filter-out $(RESET_BAD_FILE),$(RTL_FILES)) $(RESET_BAD_COPY) \
 	  $(CELL_MODELS) $(MEMORY_MODELS) $(RESET_BENCH))
-	$(call expect_failure,$(RESET_SUMMARY),$(call simulate,$(RESET_DIR)/bad.f,trk_reset_tb,$(RESET_DIR)/bad.log),\
+	$(call expect_failure,$(RESET_SUMMARY),$(call simulate,$(RESET_DIR)/bad.f,trk_reset_tb,$(RESET_DIR)/bad.log,$(RESET_SIM_OPTIONS)),\
 	  $(RESET_DIR)/bad.log)
 
 # scan shift through every chain

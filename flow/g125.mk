@@ -16,7 +16,7 @@ G125_SYNTH_OPTIONS ?= -effort high
 G125_SETTINGS := GRADE=g125 SDC_DIR=$(G125_SDC_DIR) SYNTH_DIR=$(G125_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)" \
   SIGNOFF_DIR=$(G125_SIGNOFF_DIR) CHECK_DIR=$(BUILD)/checks/g125 SYNTH_OPTIONS="$(G125_SYNTH_OPTIONS)" \
   PART_SIGNOFF_CONFIG=signoff/trk_part_g125.toml TOP_SIGNOFF_CONFIG=signoff/trk_top_g125.toml \
-  RESET_BENCH=$(METAL_SRC)/tests/reset/trk_reset_tb.sv
+  RESET_BENCH=$(METAL_SRC)/tests/reset/trk_reset_tb.sv RESET_SIM_OPTIONS=-DTRK_CLK_HALF_PERIOD=4.0
 # the partition's own stages, 1 to 8
 g125_part_make = $(MAKE) --no-print-directory $(G125_SETTINGS) PART_DIR=$(G125_BASE_PART_DIR) \
   TOP_DIR=$(G125_BASE_TOP_DIR)
@@ -34,7 +34,7 @@ export GRADE
 ifndef GRADE
 
 .PHONY: g125-synth g125-part-base g125-top-base g125-part g125-top g125 g125-views g125-signoff \
-  g125-equivalence g125-checks g125-pictures g125-run handoff-g125
+  g125-equivalence g125-checks g125-lef-pins g125-lef-pins-bad g125-pictures g125-run handoff-g125
 
 # synthesis of release 1.4's sources at 8.0 ns
 G125_NETLISTS := $(G125_SYNTH_DIR)/trk_part/trk_part.v $(G125_SYNTH_DIR)/trk_top/trk_top.v
@@ -123,8 +123,30 @@ g125-signoff: g125-views
 g125-equivalence: g125-views
 	$(g125_make) part-final-equivalence top-final-equivalence
 
-g125-checks: g125-equivalence $(G125_PART_DIR)/5_place_chains.txt $(G125_TOP_DIR)/5_place_chains.txt
+g125-checks: g125-equivalence g125-lef-pins g125-lef-pins-bad $(G125_PART_DIR)/5_place_chains.txt \
+  $(G125_TOP_DIR)/5_place_chains.txt
 	$(g125_make) checks check-spares check-antennas
+
+# The grade takes release 1.4's place in a chip, so both abstracts keep its pins and supply pins.
+G125_LEF_PINS_DIR = $(BUILD)/checks/g125/lef_pins
+LEF_PINS_SUMMARY := lef pins
+
+g125-lef-pins: $(G125_PART_VIEWS) $(G125_TOP_DIR)/final/trk_top.lef
+	@mkdir -p $(G125_LEF_PINS_DIR)
+	$(call checked_run,$(LEF_PINS_SUMMARY),$(PYTHON_EXE) scripts/lef_pins.py $(METAL_PART_DIR)/final/trk_part.lef \
+	  $(G125_PART_DIR)/final/trk_part.lef > $(G125_LEF_PINS_DIR)/trk_part.log 2>&1,$(G125_LEF_PINS_DIR)/trk_part.log)
+	$(call checked_run,$(LEF_PINS_SUMMARY),$(PYTHON_EXE) scripts/lef_pins.py $(METAL_TOP_DIR)/final/trk_top.lef \
+	  $(G125_TOP_DIR)/final/trk_top.lef > $(G125_LEF_PINS_DIR)/trk_top.log 2>&1,$(G125_LEF_PINS_DIR)/trk_top.log)
+
+# corr_valid's shape moved one track east
+g125-lef-pins-bad: $(G125_TOP_DIR)/final/trk_top.lef
+	@mkdir -p $(G125_LEF_PINS_DIR)/bad
+	awk '/^  PIN corr_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0; pin = 0 } \
+	  { print }' $(G125_TOP_DIR)/final/trk_top.lef > $(G125_LEF_PINS_DIR)/bad/trk_top.lef
+	@! cmp -s $(G125_TOP_DIR)/final/trk_top.lef $(G125_LEF_PINS_DIR)/bad/trk_top.lef \
+	  || (echo "$(LEF_PINS_SUMMARY): the planted fault no longer applies"; false)
+	$(call expect_failure,$(LEF_PINS_SUMMARY),$(PYTHON_EXE) scripts/lef_pins.py $(METAL_TOP_DIR)/final/trk_top.lef \
+	  $(G125_LEF_PINS_DIR)/bad/trk_top.lef > $(G125_LEF_PINS_DIR)/bad/trk_top.log 2>&1,$(G125_LEF_PINS_DIR)/bad/trk_top.log)
 
 # pictures with the spare cells highlighted
 $(eval $(call spare_picture,$(G125_PART_DIR),$(MACRO_LEFS)))

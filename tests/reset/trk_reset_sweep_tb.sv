@@ -1,9 +1,14 @@
 `timescale 1ns / 1ps
 
+// the 125 MHz grade's checks define 4.0
+`ifndef TRK_CLK_HALF_PERIOD
+`define TRK_CLK_HALF_PERIOD 4.3475
+`endif
+
 module trk_reset_sweep_tb;
 
   // clocks and minimum reset lengths of the specification
-  localparam realtime ClkHalfPeriod = 4.3475;
+  localparam realtime ClkHalfPeriod = `TRK_CLK_HALF_PERIOD;
   localparam realtime PclkHalfPeriod = 10.0;
   localparam realtime PclkPeriod = 2 * PclkHalfPeriod;
   localparam realtime PclkOffset = 3.0;
