@@ -12,7 +12,9 @@ APB3 port, Requests that meet and the partition's channel operations of the inte
 and E13 and E14 were found while the testbench run for that operation was written. M1 to M12 come from a
 review of release 1.4's metal revision, whose reader had only the requirements and the changed sections
 Lock flags and Command word of *Filter numerics*, Register map of the interface specification, Start-up
-of the integration notes, and Verification and Release 1.4 metal revision of the specification. Each
+of the integration notes, and Verification and Release 1.4 metal revision of the specification. G1 to
+G13 come from a review of release 1.5's speed grade, whose reader had only the requirements and the
+specification's section 125 MHz speed grade. Each
 failing case is stated as it was found, against the plan or specification of that time.
 
 The review recomputed these budgets and found them to hold: the SRAM read path (6.82 ns with derate,
@@ -570,6 +572,94 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
      - The thresholds are given only in *Filter numerics*, section Lock flags, and the ID value only
        in the register map. Other sections refer to them.
      - none needed (text)
+   * - G1
+     - The top's correlation and command budgets fall from 3.1 to 2.85 ns and the AXI4 and strobe
+       budgets from 4.2 to 3.85 ns, without a reason in the section, which cuts the neighbours' share.
+     - major
+     - These are the grade's own limits, the 115 MHz part's shares of the period, for neighbours that
+       close at 125 MHz too. The section now says so, and that a chip whose neighbours keep the
+       115 MHz budgets must use release 1.4.
+     - sign-off timing of trk_top_g125 against its limits
+   * - G2
+     - The register-to-register budget of about 6.9 ns was the best case: it left out the worst setup
+       time (0.46 ns), the capture clock arriving up to 0.29 ns early and the 5% derate.
+     - major
+     - The budget is now 6.8 to 6.9 ns after setup and clock to output, and about 6.2 ns of nominal
+       logic after skew and derate. The tree's 150 ps skew bound stays.
+     - sign-off timing of trk_part_g125
+   * - G3
+     - The top's observation buffer reads carry the same macro delay as the state memory read, with
+       +0.115 ns in the trial and their banks clocked after the capture register, yet the section
+       called the state memory read the only such path.
+     - major
+     - The buffer reads are a row of the budget table, timed by sign-off on the new top.
+     - sign-off timing of trk_top_g125
+   * - G4
+     - 3.2 ns outside the partition plus 4.8 ns inside make 8.0 ns with no room for the uncertainty,
+       and a path out of a partition in the trial used more than the 4.8 ns that the split leaves the
+       top.
+     - major
+     - The 40% is the partition's own constraint, which leaves most of each boundary path to the top.
+       The section now says that flat timing of the whole top at 8.0 ns and the boundary check hold
+       the top's side.
+     - make check-flat-timing and check-boundary in make g125-checks
+   * - G5
+     - The section gave hold into the banks as the bound on the bank clocks' lead, but removing the
+       lead still leaves 0.095 ns of hold; the read's setup sets the least lead and the bank inputs'
+       setup the most.
+     - minor
+     - The argument is restated as a window: read setup at least, bank input setup at most, hold not
+       binding.
+     - sign-off timing of trk_part_g125
+   * - G6
+     - "No RTL change" and "the new threshold is synthesized into the compare" disagreed unless the
+       synthesis input is the patched RTL.
+     - minor
+     - The section names release 1.4's patched RTL as the synthesis input and the equivalence
+       reference.
+     - make g125-equivalence and sign-off's equiv
+   * - G7
+     - The hold margins were carried over from release 1.4's layouts, which the grade does not use.
+     - minor
+     - Hold is repaired and signed off on the new layouts in both modes at the fast corner.
+     - sign-off timing of both g125 configurations
+   * - G8
+     - The final utilization was not stated, nor its basis, and high synthesis effort was named as a
+       timing fix although it gave less slack.
+     - minor
+     - The section gives the basis (cells, spares and memories over the core) and the trial figure,
+       and says that high effort is chosen for area.
+     - make check-utilization in make g125-checks
+   * - G9
+     - Power and IR drop at 8.0 ns were not covered.
+     - minor
+     - The section says that the grid is release 1.1's and that sign-off measures power at 8.0 ns and
+       the drop of each level.
+     - sign-off power and ir of both g125 configurations
+   * - G10
+     - The reset minimum lengths were not restated for the new clk to pclk ratio, and removal had no
+       stated reason.
+     - minor
+     - The lengths stay 60 and 40 ns (the clk side's three periods are 24.0 ns). The reset checks of
+       the grade now run with clk at 8.0 ns.
+     - make check-reset and check-reset-sweeps in make g125-checks
+   * - G11
+     - The section did not say which hand-off views change and which stay.
+     - minor
+     - The integration notes list the grade's views and what each keeps from release 1.4.
+     - make handoff-g125; LEF pins compared with release 1.4's
+   * - G12
+     - Nothing said what happens if 8.0 ns does not close.
+     - minor
+     - Release 1.4 then stays the only signed-off grade, and the best period reached is recorded with
+       its cause.
+     - none needed (text)
+   * - G13
+     - Scan chains and the spare registers' place in them were not addressed.
+     - minor
+     - The spares join no chain, as in release 1.3, and the scan check simulates the new netlists'
+       chains.
+     - make check-scan in make g125-checks
 
 Surviving mutants
 -----------------

@@ -15,6 +15,14 @@ build/handoff, one folder a level, with the memory inventory of both final netli
 ``make handoff-eco`` release 1.2's to build/handoff_1_2, and ``make handoff-base`` release 1.1's to
 build/handoff_base, all in the same form.
 
+``make handoff-g125`` writes the views of release 1.5, the 125 MHz grade, to build/handoff_1_5 in the
+same form. Its layouts are new at both levels, so every view is new: GDS, DEF, netlist, SPEF, the
+Liberty views (timed against the grade's 8.0 ns constraints) and the SDC. The die, the pins and their
+shapes, the supply pins and the pin order of both LEF views are release 1.4's, and ``make g125-checks``
+compares them pin by pin. The memory inventory is the same (twelve 512x64 SRAMs). The scan chains are
+stitched afresh, with the same count and lengths, so the chains' order differs from release 1.4's. The
+grade's clocks and port budgets are given under Clocks and resets and Pins below.
+
 Release 1.3 adds spare cells and margin buffers in free sites, and release 1.4 changes only metal and
 via layers (see Spare cells and metal fixes below). In both, the die, the pins and their shapes, the
 supply pins, the top's LEF, the scan chains and the memory inventory are those of release 1.2. The
@@ -92,7 +100,7 @@ Clocks and resets
      - requirement
    * - clk
      - chip clock tree
-     - 115 MHz in functional mode, 25 MHz in scan shift
+     - 115 MHz in functional mode (125 MHz in release 1.5), 25 MHz in scan shift
    * - pclk
      - APB clock
      - 50 MHz, asynchronous to clk, 25 MHz in scan shift
@@ -128,7 +136,10 @@ trk_top, which is delivered with the views. The correlator bank's and the fabric
 not available, so this order is the project's assumption, and a change of it moves only the top's pins.
 The APB pins, meas_strobe, pclk, presetn and the scan pins are on the west edge. The correlator bank
 abuts the south edge, so its ports have 3.1 ns of the clk period outside trk_top, and the AXI4 and
-strobe ports 4.2 ns.
+strobe ports 4.2 ns. In release 1.5, at 8.0 ns, they have 2.85 and 3.85 ns, the same shares of the
+period, which assumes that the correlator bank and the fabric close at 125 MHz as well. A chip whose
+neighbours need the 115 MHz budgets uses release 1.4. The APB ports keep 9 ns against pclk and the
+scan ports 8 ns in shift.
 
 The south pins are on Metal4 at a 4.8 um pitch, from x = 1,318.56 um (corr_valid) to 2,552.16 um, with
 24 um between groups. The west pins are on Metal5 at a 1.26 um pitch with 4.2 um between groups: the
