@@ -116,7 +116,7 @@ include flow/handoff_sdc.mk
 # what CI runs on every landing
 ci-flow: synth mem-inventory part-place part-equivalence part-inventory part-check
 
-ci-signoff: eco-src metal-src
+ci-signoff: eco-src metal-src g125-src
 	signoff run signoff/trk_part.toml --only lock,design,bench,coverage,mutants -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_part
 	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_top
 	signoff run signoff/trk_part_eco.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_part_eco

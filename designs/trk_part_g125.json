@@ -1,24 +1,24 @@
 {
   "top": "trk_part",
   "files": [
-    "build/metal/src/rtl/trk_pkg.sv",
-    "build/metal/src/rtl/trk_filter_pkg.sv",
-    "build/metal/src/rtl/trk_mem_1024x64.sv",
-    "build/metal/src/rtl/trk_sram_512x64.sv",
-    "build/metal/src/rtl/trk_clock_gate.sv",
-    "build/metal/src/rtl/trk_sync.sv",
-    "build/metal/src/rtl/trk_reset_sync.sv",
-    "build/metal/src/rtl/trk_filter.sv",
-    "build/metal/src/rtl/trk_filter_stage_reg.sv",
-    "build/metal/src/rtl/trk_mac_lane.sv",
-    "build/metal/src/rtl/trk_part.sv",
-    "build/metal/src/rtl/trk_part_cfg.sv",
-    "build/metal/src/rtl/trk_part_fifo.sv",
-    "build/metal/src/rtl/trk_part_memport.sv",
-    "build/metal/src/rtl/trk_part_queue.sv",
-    "build/metal/src/rtl/trk_part_seq.sv",
-    "build/metal/src/rtl/trk_recip_seed.sv",
-    "build/metal/src/rtl/trk_trig_table.sv"
+    "build/g125/src/rtl/trk_pkg.sv",
+    "build/g125/src/rtl/trk_filter_pkg.sv",
+    "build/g125/src/rtl/trk_mem_1024x64.sv",
+    "build/g125/src/rtl/trk_sram_512x64.sv",
+    "build/g125/src/rtl/trk_clock_gate.sv",
+    "build/g125/src/rtl/trk_sync.sv",
+    "build/g125/src/rtl/trk_reset_sync.sv",
+    "build/g125/src/rtl/trk_filter.sv",
+    "build/g125/src/rtl/trk_filter_stage_reg.sv",
+    "build/g125/src/rtl/trk_mac_lane.sv",
+    "build/g125/src/rtl/trk_part.sv",
+    "build/g125/src/rtl/trk_part_cfg.sv",
+    "build/g125/src/rtl/trk_part_fifo.sv",
+    "build/g125/src/rtl/trk_part_memport.sv",
+    "build/g125/src/rtl/trk_part_queue.sv",
+    "build/g125/src/rtl/trk_part_seq.sv",
+    "build/g125/src/rtl/trk_recip_seed.sv",
+    "build/g125/src/rtl/trk_trig_table.sv"
   ],
   "clocks": [
     {
@@ -35,22 +35,22 @@
   "bench": {
     "top": "trk_tb",
     "files": [
-      "build/metal/src/rtl/trk_apb_bridge.sv",
-      "build/metal/src/rtl/trk_apb_target.sv",
-      "build/metal/src/rtl/trk_axi_read.sv",
-      "build/metal/src/rtl/trk_chan_access.sv",
-      "build/metal/src/rtl/trk_merge.sv",
-      "build/metal/src/rtl/trk_obs_buffers.sv",
-      "build/metal/src/rtl/trk_obs_writer.sv",
-      "build/metal/src/rtl/trk_profiles.sv",
-      "build/metal/src/rtl/trk_regs.sv",
-      "build/metal/src/rtl/trk_router.sv",
-      "build/metal/src/rtl/trk_top.sv",
-      "build/metal/src/tb/trk_tb.sv"
+      "build/g125/src/rtl/trk_apb_bridge.sv",
+      "build/g125/src/rtl/trk_apb_target.sv",
+      "build/g125/src/rtl/trk_axi_read.sv",
+      "build/g125/src/rtl/trk_chan_access.sv",
+      "build/g125/src/rtl/trk_merge.sv",
+      "build/g125/src/rtl/trk_obs_buffers.sv",
+      "build/g125/src/rtl/trk_obs_writer.sv",
+      "build/g125/src/rtl/trk_profiles.sv",
+      "build/g125/src/rtl/trk_regs.sv",
+      "build/g125/src/rtl/trk_router.sv",
+      "build/g125/src/rtl/trk_top.sv",
+      "build/g125/src/tb/trk_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/metal/src/tests/cases"
+      "build/g125/src/tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_part0",
@@ -81,7 +81,7 @@
   },
   "inc": [],
   "spec": "doc/plan.rst",
-  "model": "build/metal/src/model/trk_model.py",
+  "model": "build/g125/src/model/trk_model.py",
   "platform": "ihp-sg13g2",
   "goal": {
     "figure": "bench_burst_cycles",

@@ -1,11 +1,16 @@
 # Release 1.5 is the 125 MHz speed grade of release 1.4's function. The
-# patched sources that release 1.4 builds (METAL_SRC) are synthesized at
-# 8.0 ns with the constraints in constraints/g125 and laid out afresh on
-# release 1.1's outlines and pin order, by each level's own stages. Release
+# patched sources that release 1.4 builds, with the grade's testbench patch
+# (G125_SRC), are synthesized at 8.0 ns with the constraints in
+# constraints/g125 and laid out afresh on release 1.1's outlines and pin
+# order, by each level's own stages. Release
 # 1.3's spare stage then places the spare cells in each routed layout, joins
 # the spare registers to clock leaves, routes what it touched and fills it
 # again, as the specification's section Release 1.3 spare cells plans them.
 G125_SDC_DIR := constraints/g125
+# The testbench's patch keeps the commit sweep working at 8.0 ns; the RTL is release 1.4's.
+G125_SRC := build/g125/src
+G125_PATCHES := eco/g125_tb.patch
+G125_RTL_FILES = $(RTL_FILES:%=$(G125_SRC)/%)
 G125_SYNTH_DIR := $(BUILD)/g125/synth
 G125_BASE_PART_DIR := $(BUILD)/g125/trk_part
 G125_BASE_TOP_DIR := $(BUILD)/g125/trk_top
@@ -13,10 +18,10 @@ G125_PART_DIR := $(BUILD)/trk_part_g125
 G125_TOP_DIR := $(BUILD)/trk_top_g125
 G125_SIGNOFF_DIR := $(BUILD)/signoff/g125
 G125_SYNTH_OPTIONS ?= -effort high
-G125_SETTINGS := GRADE=g125 SDC_DIR=$(G125_SDC_DIR) SYNTH_DIR=$(G125_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)" \
+G125_SETTINGS := GRADE=g125 SDC_DIR=$(G125_SDC_DIR) SYNTH_DIR=$(G125_SYNTH_DIR) RTL_FILES="$(G125_RTL_FILES)" \
   SIGNOFF_DIR=$(G125_SIGNOFF_DIR) CHECK_DIR=$(BUILD)/checks/g125 SYNTH_OPTIONS="$(G125_SYNTH_OPTIONS)" \
   PART_SIGNOFF_CONFIG=signoff/trk_part_g125.toml TOP_SIGNOFF_CONFIG=signoff/trk_top_g125.toml \
-  RESET_BENCH=$(METAL_SRC)/tests/reset/trk_reset_tb.sv RESET_SIM_OPTIONS=-DTRK_CLK_HALF_PERIOD=4.0
+  RESET_BENCH=$(G125_SRC)/tests/reset/trk_reset_tb.sv RESET_SIM_OPTIONS=-DTRK_CLK_HALF_PERIOD=4.0
 # the partition's own stages, 1 to 8
 g125_part_make = $(MAKE) --no-print-directory $(G125_SETTINGS) PART_DIR=$(G125_BASE_PART_DIR) \
   TOP_DIR=$(G125_BASE_TOP_DIR)
@@ -32,6 +37,23 @@ export GRADE
 
 # The rules below drive the grade's recursive calls, which set GRADE.
 ifndef GRADE
+ifndef ECO_MODE
+
+.PHONY: g125-src
+
+# release 1.4's sources with the grade's own patches after them
+$(G125_SRC)/applied: $(ECO_PATCHES) $(METAL_PATCHES) $(G125_PATCHES) $(RTL_FILES) \
+  $(wildcard tb/*.sv tb/models/* model/*.py tests/*.py tests/cases/*)
+	rm -rf $(G125_SRC)
+	@mkdir -p $(G125_SRC)
+	cp -r $(ECO_COPIED) $(G125_SRC)/
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(G125_PATCHES); do \
+	  patch -d $(G125_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	@touch $@
+
+g125-src: $(G125_SRC)/applied
+
+endif
 
 .PHONY: g125-synth g125-part-base g125-top-base g125-part g125-top g125 g125-views g125-signoff \
   g125-equivalence g125-checks g125-lef-pins g125-lef-pins-bad g125-pictures g125-run handoff-g125
@@ -39,7 +61,7 @@ ifndef GRADE
 # synthesis of release 1.4's sources at 8.0 ns
 G125_NETLISTS := $(G125_SYNTH_DIR)/trk_part/trk_part.v $(G125_SYNTH_DIR)/trk_top/trk_top.v
 
-$(G125_SYNTH_DIR)/netlists.sum: $(METAL_SRC)/applied FORCE
+$(G125_SYNTH_DIR)/netlists.sum: $(G125_SRC)/applied FORCE
 	$(g125_part_make) synth
 	$(call content_stamp,$(G125_NETLISTS))
 
@@ -89,7 +111,7 @@ $(eval $(call g125_spare_stage,trk_top,$(G125_TOP_DIR),$(G125_BASE_TOP_DIR)))
 
 # the base stages' files, from the recursive calls
 $(G125_BASE_PART_DIR)/8_final.odb $(G125_BASE_PART_DIR)/9_extract_slow.spef \
-  $(G125_BASE_PART_DIR)/9_extract_fast.spef $(G125_BASE_PART_DIR)/5_place_chains.txt &: $(METAL_SRC)/applied FORCE
+  $(G125_BASE_PART_DIR)/9_extract_fast.spef $(G125_BASE_PART_DIR)/5_place_chains.txt &: $(G125_SRC)/applied FORCE
 	$(g125_part_make) part-final part-extract $(G125_BASE_PART_DIR)/5_place_chains.txt
 $(G125_BASE_TOP_DIR)/8_final.odb $(G125_BASE_TOP_DIR)/9_extract_slow.spef \
   $(G125_BASE_TOP_DIR)/9_extract_fast.spef $(G125_BASE_TOP_DIR)/5_place_chains.txt &: $(G125_PART_VIEWS) FORCE
