@@ -79,6 +79,7 @@ G125_MARGIN_trk_top := flow/g125/trk_top.margin.tcl
 
 # $(call g125_spare_stage,LEVEL,FOLDER,BASE_FOLDER)
 define g125_spare_stage
+$2/13_spare_route.odb $2/8_final.odb: export GRADE := g125
 $2/13_spare_route.odb: export SPARE_LEVEL := $1
 $2/13_spare_route.odb: export SPARE_MARGIN_FILE := $$(abspath $$(G125_MARGIN_$1))
 $2/13_spare_route.odb: export SDC_FILE := $$(abspath $(G125_SDC_DIR)/$1.func.sdc)

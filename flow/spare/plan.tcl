@@ -33,3 +33,11 @@ set spare_dense_registers {trk_part 90 trk_top 60}
 set spare_clock_leaf {clkbuf_leaf_*_clk}
 set spare_leaf_fanout 8
 set spare_leaf_reach 100.0
+
+# Release 1.5's top had a leaf of one register on a buf_1 that five clusters
+# chose, and its slew then passed the clock limit, so the grade gives each leaf
+# one spare register at most. Release 1.3 keeps the fanout limit alone.
+set spare_leaf_spares $spare_leaf_fanout
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g125"} {
+  set spare_leaf_spares 1
+}

@@ -147,7 +147,7 @@ foreach net [$block getNets] {
   # latency a spare's load would shift, so only nets of registers qualify.
   if {$driver ne "" && $fanout > 0 && $registers_only && [string match $spare_clock_leaf [$driver getName]]
       && $fanout < $spare_leaf_fanout} {
-    lappend clock_leaves [list $net [centroid $sinks] $fanout]
+    lappend clock_leaves [list $net [centroid $sinks] $fanout 0]
   }
 }
 
@@ -160,8 +160,8 @@ proc nearest_leaf {name centre} {
   set best ""
   set best_distance 0
   foreach leaf $::clock_leaves {
-    lassign $leaf net sinks_centre fanout
-    if {$fanout >= $::spare_leaf_fanout} continue
+    lassign $leaf net sinks_centre fanout spares
+    if {$fanout >= $::spare_leaf_fanout || $spares >= $::spare_leaf_spares} continue
     set distance [expr {abs([lindex $sinks_centre 0] - $x) + abs([lindex $sinks_centre 1] - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -176,6 +176,7 @@ proc nearest_leaf {name centre} {
   puts [format "spare clock: %s on %s, %.0f um" $name [$best getName] [microns $best_distance]]
   set index [lsearch -index 0 $::clock_leaves $best]
   lset ::clock_leaves $index 2 [expr {[lindex $::clock_leaves $index 2] + 1}]
+  lset ::clock_leaves $index 3 [expr {[lindex $::clock_leaves $index 3] + 1}]
   return $best
 }
 

@@ -40,7 +40,12 @@ global_placement -incremental -timing_driven -virtual_cts -density $place_densit
 
 # ports and electrical repair
 estimate_parasitics -placement
-buffer_ports
+if {$top_output_buffer_cell eq ""} {
+  buffer_ports
+} else {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $top_output_buffer_cell
+}
 repair_design
 detailed_placement
 check_placement -verbose

@@ -66,7 +66,7 @@ puts [format "global route: slow setup %.3f, fast hold %.3f" \
 # for the top's load, so the views time the boundary paths as flat timing
 # does. The setup margin only covers the difference between the global
 # routes' estimate and the extracted wires, as in the tree stage.
-set setup_margin 0.10
+set setup_margin $route_setup_margin
 set hold_margin 0.05
 # Sign-off extracts the slow corner with 1.12 times the capacitance of this
 # stage's estimate, so slew and capacitance repair keep 15% in hand. Without

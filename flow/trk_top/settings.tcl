@@ -104,3 +104,18 @@ set max_routing_layer TopMetal1
 set place_density 0.75
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set tie_separation 10.0
+
+# speed grade
+# Release 1.5's top routed one scan output around the west memory pair, 1.6 mm
+# in all, past a buf_1's load limit, so the grade's outputs leave through a
+# buf_4. Release 1.1's outputs keep the buffer that buffer_ports picks.
+set top_output_buffer_cell ""
+
+# The grade's reset path from the clk synchronizer to the far partition read
+# 0.20 ns less setup slack in sign-off than on this flow's routes, so repair on
+# the global routes keeps 0.30 ns in hand there, against 0.10 ns at 8.695 ns.
+set route_setup_margin 0.10
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g125"} {
+  set top_output_buffer_cell sg13g2_buf_4
+  set route_setup_margin 0.30
+}
