@@ -2,10 +2,10 @@
 # patched sources that release 1.4 builds, with the grade's testbench patch
 # (G125_SRC), are synthesized at 8.0 ns with the constraints in
 # constraints/g125 and laid out afresh on release 1.1's outlines and pin
-# order, by each level's own stages. Release
-# 1.3's spare stage then places the spare cells in each routed layout, joins
-# the spare registers to clock leaves, routes what it touched and fills it
-# again, as the specification's section Release 1.3 spare cells plans them.
+# order, by each level's own stages. Release 1.3's spare stage then places
+# the spare cells in each routed layout, joins the spare registers to clock
+# leaves, routes what it touched and fills it again, as the specification's
+# section Release 1.3 spare cells plans them.
 G125_SDC_DIR := constraints/g125
 # The testbench's patch keeps the commit sweep working at 8.0 ns; the RTL is release 1.4's.
 G125_SRC := build/g125/src
