@@ -211,3 +211,45 @@ well as rst_n, and fails on the DROPS check (``DROPS reads 00000009 after preset
 on the top's netlist, and it does not sweep presetn across an access or mix channel operations into the
 random traffic. The release run at ea6b928 (build/rel19) ran it in the checks of all four releases,
 with the same figures.
+
+Release 1.5
+-----------
+
+``make g125-checks`` runs every check of ``make checks`` on the 125 MHz layouts, with the grade's
+constraints (constraints/g125) and the reset benches at clk 8.0 ns, and adds the spare report, the
+strict antenna check, the equivalence of both final netlists with release 1.4's RTL and the pin
+comparison of both LEF views with release 1.4's. On the trial build g6r (4f0d2ad), whose GDS of both
+levels equal the record build's (build/rec20):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - equivalence
+     - both final netlists EQUIVALENT to release 1.4's patched RTL (the top with two clocks and the
+       control rule off)
+   * - LEF pins (``make g125-lef-pins``)
+     - trk_part 402 pins with 493 shapes and trk_top 394 pins with 710 shapes, as in release 1.4; the
+       top's LEF with corr_valid moved one track fails (``make g125-lef-pins-bad``)
+   * - reset check, reset sweeps
+     - pass at clk 8.0 ns; the sweeps take 1,477 rst_n offsets (1,597 at 8.695 ns)
+   * - scan shift
+     - 6 chains of 4,787 flops and 32 chains of 22,447 flops, longest 798
+   * - utilization
+     - 54.19% on the routed partition, against 51.5% to 54.5%
+   * - grid currents
+     - worst 21.8% (partition) and 23.0% (top) of the DC limit, on Metal1
+   * - flat timing, functional mode
+     - slow setup +0.117 ns, fast hold +0.055 ns between registers, four partitions
+   * - boundary paths
+     - within -0.001 ns (slow) and +0.008 ns (fast) of flat timing
+   * - floorplan, TopMetal2 spacing, views, delivered SDC, GDS structures
+     - pass
+   * - spare report
+     - 97 clusters at the partition (largest distance 129.9 um) and 99 at the top (126.2 um)
+
+``make checks-bad`` on the same layouts (``make g125-run G125_TARGETS=checks-bad``) caught all 30
+planted faults, the reset benches' at clk 8.0 ns among them. The strict antenna check gave the
+grade's top 0 markers in 31 rules.

@@ -148,7 +148,32 @@ part-spare release-1.4b signoff   ea6b928     sign-off         +0.568    0.000  
 top-spare release-1.4b signoff    ea6b928     sign-off         +0.726    0.000    +0.055  0         0      394,363
 part-metal release-1.4b signoff   ea6b928     sign-off         +0.484    0.000    +0.076  0         0      629,918
 top-metal release-1.4b signoff    ea6b928     sign-off         +0.724    0.000    +0.055  0         0      394,363
+part-g125-1, default effort       31756cf-    fill             +0.528    0.000    +0.072  0         0      637,196
+part-g125-2, high effort          31756cf-    fill             +0.370    0.000    +0.075  0         0      624,622
+part-g125-2 with spares           31756cf-    spare, fill      +0.372    0.000    +0.075  0         0      638,754
+part-g125-3, max effort           31756cf-    fill             +0.473    0.000    +0.062  0         0      619,035
+part-g125-4, area recovery        31756cf     spare, fill      +0.335    0.000    +0.076  0         0      631,264
+part-g125-4 signoff slack         31756cf     sign-off slack   +0.183    0.000    +0.055  0         0      631,264
+top-g125-1                        31756cf     spare, fill      +0.240    0.000    +0.074  0         0      401,369
+top-g125-1 signoff slack          31756cf     sign-off slack   +0.216    0.000    +0.067  0         0      401,369
+part-g125-4 whole signoff         31756cf     sign-off (fail)  +0.183    0.000    +0.055  0         0      631,137
+top-g125-1 whole signoff          251253a     sign-off (fail)  +0.216    0.000    +0.067  0         0      401,369
+top-g125-2, one spare a leaf      4f0d2ad-    sign-off (fail)  +0.157    0.000    +0.035  0         0      --
+top-g125-3, buf_4 outputs         4f0d2ad-    sign-off (fail)  -0.116    -0.116   +0.062  0         0      --
+top-g125-4, route margin 0.30     4f0d2ad     sign-off slack   +0.118    0.000    +0.062  0         0      396,160
+part-g125-5 whole signoff         4f0d2ad     sign-off (fail)  +0.183    0.000    +0.055  0         0      631,137
+top-g125-4 whole signoff          4f0d2ad     sign-off (fail)  +0.118    0.000    +0.062  0         0      396,160
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
+
+The g125 rows (release 1.5) each rebuilt the partition from synthesis at 8.0 ns, in the trial
+builds g5 (default effort), g6 (high effort), g7 (max effort) and g6r (high effort and area
+recovery, which later held the top's changes too); runs/grade_1_5.rst records them. Their fill rows
+give the finishing stage's own timing. The first whole partition run failed on the bench's commit
+trial, which the grade's testbench patch of 7154e8b mends, and on the record; the later whole runs
+failed on the record alone (and the top's on its levels check, which reads the
+partition's verdict). The top's failed rows are the clock slew at a shared spare leaf (top-g125-1),
+a scan output over a buf_1's load (top-g125-2) and the reset path to the far partition
+(top-g125-3); a commit with - ran the working tree just before that commit.
 
 The spare rows (release 1.3) ran on release 1.2's routed databases and the metal rows (release 1.4)
 on the spare rows' databases, in build/w17, a copy of the release 1.2 build; runs/spares_1_3.rst and
@@ -236,3 +261,6 @@ Records
   and the trial of routing it below Metal4.
 * `release_1_3_1_4.rst`: the record run of releases 1.3 and 1.4 and its two
   resumptions, the figures against release 1.2, and the checks.
+* `grade_1_5.rst`: the 125 MHz trial of release 1.4's layouts by path class,
+  the attempts that closed release 1.5 at 8.0 ns, its record run and the
+  figures against release 1.4.
