@@ -35,6 +35,24 @@ trk_part_eco,setup_slack_ns,0.567941
 trk_part_eco,synth_cells,28981
 trk_part_eco,timed_endpoints,21488
 trk_part_eco,wire_length_um,2.57995e+06
+trk_part_g125,bench_burst_cycles,4131
+trk_part_g125,bench_burst_end_ns,625664
+trk_part_g125,bench_burst_start_ns,508488
+trk_part_g125,bench_latency_cycles,62
+trk_part_g125,bench_partition_major_cycles,15855
+trk_part_g125,bench_update_interval_cycles,32
+trk_part_g125,cell_area_um2,631137
+trk_part_g125,core_area_um2,1.71863e+06
+trk_part_g125,die_area_um2,1.74341e+06
+trk_part_g125,excepted_endpoints,0
+trk_part_g125,exceptions,4
+trk_part_g125,hold_slack_ns,0.055258
+trk_part_g125,period_ns,8
+trk_part_g125,power_mw,8.79963
+trk_part_g125,setup_slack_ns,0.183181
+trk_part_g125,synth_cells,28402
+trk_part_g125,timed_endpoints,21488
+trk_part_g125,wire_length_um,2.74556e+06
 trk_part_metal,bench_burst_cycles,4131
 trk_part_metal,bench_burst_end_ns,665054
 trk_part_metal,bench_burst_start_ns,537699
@@ -109,6 +127,25 @@ trk_top_eco,setup_slack_ns,0.344271
 trk_top_eco,synth_cells,13853
 trk_top_eco,timed_endpoints,22154
 trk_top_eco,wire_length_um,3.67121e+06
+trk_top_g125,bench_burst_cycles,4131
+trk_top_g125,bench_burst_end_ns,625664
+trk_top_g125,bench_burst_start_ns,508488
+trk_top_g125,bench_latency_cycles,62
+trk_top_g125,bench_partition_major_cycles,15855
+trk_top_g125,bench_update_interval_cycles,32
+trk_top_g125,cell_area_um2,396160
+trk_top_g125,core_area_um2,9.31784e+06
+trk_top_g125,die_area_um2,9.45717e+06
+trk_top_g125,excepted_endpoints,6840
+trk_top_g125,exceptions,12
+trk_top_g125,hold_slack_ns,0.061621
+trk_top_g125,max_delays_ns,68
+trk_top_g125,period_ns,8
+trk_top_g125,power_mw,39.4011
+trk_top_g125,setup_slack_ns,0.117617
+trk_top_g125,synth_cells,13733
+trk_top_g125,timed_endpoints,22153
+trk_top_g125,wire_length_um,3.51043e+06
 trk_top_metal,bench_burst_cycles,4131
 trk_top_metal,bench_burst_end_ns,665054
 trk_top_metal,bench_burst_start_ns,537699
