@@ -218,8 +218,8 @@ Release 1.5
 ``make g125-checks`` runs every check of ``make checks`` on the 125 MHz layouts, with the grade's
 constraints (constraints/g125) and the reset benches at clk 8.0 ns, and adds the spare report, the
 strict antenna check, the equivalence of both final netlists with release 1.4's RTL and the pin
-comparison of both LEF views with release 1.4's. On the trial build g6r (4f0d2ad), whose GDS of both
-levels equal the record build's (build/rec20):
+comparison of both LEF views with release 1.4's. The trial build g6r (4f0d2ad) and the record build
+(build/rec20), whose GDS of both levels are equal, gave the same results:
 
 .. list-table::
    :header-rows: 1
