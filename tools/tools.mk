@@ -5,6 +5,10 @@ EQUIVALENCE := eqcheck
 
 TOOL_THREADS ?= 4
 SYNTH_OPTIONS ?=
+
+# release 1.5: synthesis at high effort, and clk's half period for the reset benches
+G125_SYNTH_OPTIONS ?= -effort high
+G125_RESET_SIM_OPTIONS := -DTRK_CLK_HALF_PERIOD=4.0
 EQUIVALENCE_WALL_S ?= 900
 
 # run-time macro list
