@@ -214,7 +214,6 @@ with every recorded figure within 2% and all ten GDS equal to the record build's
   SIGNOFF PASS trk_top_g125: 31 passed; not applicable: frozen, rebuilt, faults
 
 runs/signoff_trk_part_g125.txt and runs/signoff_trk_top_g125.txt hold the check lines of these two
-runs. The project checks of releases 1.1 to 1.4 then passed in the same run. While they ran, a
-second call of ``make g125-checks`` on the same build passed every check of release 1.5, with the
-record build's figures; the run's own call of those checks was still running at the last commit of
-this record.
+runs. The project checks of every release then passed in the same run, release 1.5's with the
+record build's figures, and the run ended with exit 0 after 168 minutes. A second call of ``make
+g125-checks`` on the same build, made while the checks of the earlier releases ran, passed as well.
