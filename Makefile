@@ -116,7 +116,7 @@ include flow/handoff_sdc.mk
 # what CI runs on every landing
 ci-flow: synth mem-inventory part-place part-equivalence part-inventory part-check
 
-ci-signoff: eco-src metal-src g125-src
+ci-signoff: eco-src metal-src g125-src lp-src
 	signoff run signoff/trk_part.toml --only lock,design,bench,coverage,mutants -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_part
 	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_top
 	signoff run signoff/trk_part_eco.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_part_eco
@@ -125,6 +125,8 @@ ci-signoff: eco-src metal-src g125-src
 	signoff run signoff/trk_top_metal.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_top_metal
 	signoff run signoff/trk_part_g125.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_part_g125
 	signoff run signoff/trk_top_g125.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_top_g125
+	signoff run signoff/trk_part_lp.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_part_lp
+	signoff run signoff/trk_top_lp.toml --only lock,design,bench -j 6 -D build=$(BUILD) --out $(BUILD)/signoff/ci_top_lp
 
 ci: ci-signoff ci-flow part-early top-early
 
@@ -134,27 +136,32 @@ include flow/spare.mk
 include flow/metal.mk
 include flow/g125.mk
 include flow/g125_trial.mk
+include flow/lp.mk
+include flow/lp_lockstep.mk
+include flow/power.mk
 
 # every level from its sources to GDS and the whole sign-off run of each:
 # release 1.1's layouts, then the ECO layouts of release 1.2, the spare
-# layouts of release 1.3, the metal-only layouts of release 1.4 and the
-# 125 MHz layouts of release 1.5, and the project's own checks on each
-# release's layouts
+# layouts of release 1.3, the metal-only layouts of release 1.4, the
+# 125 MHz layouts of release 1.5 and the power release's layouts of
+# release 1.6, and the project's own checks on each release's layouts
 # The layouts are all built first, so that the sign-off runs, which build
 # nothing, can go side by side (SIGNOFF_JOBS=2 keeps one partition and one
 # top running). A record run writes the record file, so it runs one at a time.
 SIGNOFF_JOBS := 1
-SIGNOFF_RELEASES := 1.1 1.2 1.3 1.4 1.5
+SIGNOFF_RELEASES := 1.1 1.2 1.3 1.4 1.5 1.6
 signoff_config_1.1 = signoff/trk_$1.toml
 signoff_config_1.2 = signoff/trk_$1_eco.toml
 signoff_config_1.3 = signoff/trk_$1_spare.toml
 signoff_config_1.4 = signoff/trk_$1_metal.toml
 signoff_config_1.5 = signoff/trk_$1_g125.toml
+signoff_config_1.6 = signoff/trk_$1_lp.toml
 signoff_out_1.1 = $(BUILD)/signoff/trk_$1
 signoff_out_1.2 = $(BUILD)/signoff/eco/trk_$1
 signoff_out_1.3 = $(BUILD)/signoff/spare/trk_$1
 signoff_out_1.4 = $(BUILD)/signoff/metal/trk_$1
 signoff_out_1.5 = $(BUILD)/signoff/g125/trk_$1
+signoff_out_1.6 = $(BUILD)/signoff/lp/trk_$1
 .PHONY: layouts $(SIGNOFF_RELEASES:%=signoff-part-%) $(SIGNOFF_RELEASES:%=signoff-top-%) signoff-runs
 
 layouts:
@@ -164,6 +171,7 @@ layouts:
 	$(MAKE) spare-views
 	$(MAKE) metal-views
 	$(MAKE) g125-views
+	$(MAKE) lp-views
 
 # $(call release_signoff,RELEASE,PREVIOUS)
 define release_signoff
@@ -180,8 +188,9 @@ $(eval $(call release_signoff,1.2,1.1))
 $(eval $(call release_signoff,1.3,1.2))
 $(eval $(call release_signoff,1.4,1.3))
 $(eval $(call release_signoff,1.5,1.4))
+$(eval $(call release_signoff,1.6,1.5))
 
-signoff-runs: signoff-top-1.5
+signoff-runs: signoff-top-1.6
 
 signoff:
 	$(MAKE) layouts
@@ -191,5 +200,6 @@ signoff:
 	$(MAKE) spare-checks
 	$(MAKE) metal-checks
 	$(MAKE) g125-checks
+	$(MAKE) lp-checks
 
 FORCE:

@@ -13,7 +13,7 @@ TOP_SIGNOFF_CONFIG ?= signoff/trk_top.toml
 export STD_FAST_LIB STD_TYP_LIB MACRO_FAST_LIBS MACRO_TYP_LIBS
 
 .PHONY: top-cts top-route top-final top-gds top-extract top-views top-handoff top-back-picture \
-  top-slack top-signoff top-final-equivalence clean-top-back
+  top-slack top-signoff top-extra-drc top-final-equivalence clean-top-back
 
 # stage inputs by content
 $(TOP_DIR)/stamps/6_cts.sum: $(TOP_BACK_SHARED) flow/trk_top/cts.tcl FORCE
@@ -159,6 +159,17 @@ top-slack: top-handoff
 
 top-signoff: top-handoff
 	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOOL_THREADS) -D build=$(BUILD) --out $(SIGNOFF_DIR)/trk_top $(SIGNOFF_FLAGS)
+
+# the kit's extra DRC rules on the top's GDS
+# The top's configuration runs the main rules only, so a copy of it with the
+# extra rules on runs the DRC alone.
+TOP_EXTRA_DRC_DIR = $(SIGNOFF_DIR)/trk_top_extra_drc
+
+top-extra-drc: top-handoff
+	@mkdir -p $(TOP_EXTRA_DRC_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(TOP_SIGNOFF_CONFIG) > $(TOP_EXTRA_DRC_DIR).toml
+	@grep -q '^extra_rules = true$$' $(TOP_EXTRA_DRC_DIR).toml || (echo "no extra_rules line in $(TOP_SIGNOFF_CONFIG)"; false)
+	signoff run $(TOP_EXTRA_DRC_DIR).toml --only drc -j $(TOOL_THREADS) -D build=$(BUILD) --out $(TOP_EXTRA_DRC_DIR)
 
 clean-top-back:
 	rm -rf $(TOP_BACK_STAGES:%=$(TOP_DIR)/%.*) $(TOP_BACK_STAGES:%=$(TOP_DIR)/stamps/%.sum) \

@@ -41,3 +41,12 @@ set spare_leaf_spares $spare_leaf_fanout
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g125"} {
   set spare_leaf_spares 1
 }
+
+# Release 1.6 clocks each spare register from a leaf behind a clock gate, so
+# that it stops with the logic around it. A metal fix that needs the register
+# running opens that gate through its enable, with the spare gates.
+set spare_gated_leaves 0
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set spare_clock_leaf {clkbuf_leaf_*}
+  set spare_gated_leaves 1
+}

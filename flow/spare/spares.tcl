@@ -122,6 +122,30 @@ foreach key [lsort -dictionary [dict keys $squares]] {
   }
 }
 
+# a clock net below a clock gate, through buffers
+proc behind_gate {net} {
+  for {set level 0} {$level < 32} {incr level} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 # clock leaves of the spare registers
 set clock_leaves {}
 foreach net [$block getNets] {
@@ -146,7 +170,7 @@ foreach net [$block getNets] {
   # Leaf buffers of the tree's upper levels drive other buffers, whose
   # latency a spare's load would shift, so only nets of registers qualify.
   if {$driver ne "" && $fanout > 0 && $registers_only && [string match $spare_clock_leaf [$driver getName]]
-      && $fanout < $spare_leaf_fanout} {
+      && $fanout < $spare_leaf_fanout && (!$spare_gated_leaves || [behind_gate $net])} {
     lappend clock_leaves [list $net [centroid $sinks] $fanout 0]
   }
 }

@@ -88,3 +88,11 @@ set area_recovery_pct 0
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g125"} {
   set area_recovery_pct 100
 }
+
+# power release
+# Release 1.6's idle gate and its activity terms add cells, and the spares
+# would then pass the utilization band, so slack above the stage's margin goes
+# back to area and power as in the speed grade.
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set area_recovery_pct 100
+}

@@ -26,6 +26,48 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 clock_tree_synthesis -sink_clustering_size $cluster_size {*}$clock_tree_options
 
+# early memory clock
+# The observation buffers' banks hang at the end of the tree's deepest branch,
+# after their read registers. Where memory_clock_gates pairs a buffer's banks
+# with its read registers' clock gate, the banks take the clock at that gate's
+# input, ahead of the gate and its subtree, through a buffer of their own beside
+# the banks.
+set index 0
+foreach {banks gate} $memory_clock_gates {
+  set gate_inst [$block findInst $gate]
+  if {$gate_inst eq "NULL"} {
+    error "memory clock: no clock gate $gate"
+  }
+  set source [[$gate_inst findITerm CLK] getNet]
+  set x 0.0
+  set y 0.0
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $memory_master || ![string match $banks.* [$inst getName]]} continue
+    set clock_pin [$inst findITerm A_CLK]
+    $clock_pin disconnect
+    $clock_pin connect $source
+    set box [$clock_pin getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    lappend loads [get_pins "[$inst getName]/A_CLK"]
+  }
+  if {[llength $loads] == 0} {
+    error "memory clock: no banks under $banks"
+  }
+  set location [list [ord::dbu_to_microns [expr {round($x / [llength $loads])}]] \
+    [ord::dbu_to_microns [expr {round($y / [llength $loads])}]]]
+  set buffer [insert_buffer -buffer_cell $memory_clock_buffer -load_pins $loads -location $location \
+    -buffer_name memory_clock_$index -net_name memory_clock_$index]
+  puts "memory clock: [llength $loads] banks of $banks from the input of $gate ([$source getName]) through [get_full_name $buffer]"
+  incr index
+}
+foreach net [$block getNets] {
+  if {[string match memory_clock_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
 # port buffers
 # Setup repair removes buffers that it finds of no use, port buffers included,
 # while every switching port must keep one. The buffers on port nets are

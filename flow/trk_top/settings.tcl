@@ -119,3 +119,20 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "g125"} {
   set top_output_buffer_cell sg13g2_buf_4
   set route_setup_margin 0.30
 }
+
+# power release
+# Release 1.6 clocks each observation buffer's banks from the input of its read
+# registers' clock gate, through a buffer of their own, so that they launch
+# ahead of the read registers, where release 1.5 had them 0.6 ns behind. Its
+# partitions clock their output registers behind the idle gate, later than
+# before, so repair on the global routes keeps 0.30 ns in hand as in the
+# speed grade.
+set memory_clock_gates {}
+set memory_clock_buffer sg13g2_buf_8
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "lp"} {
+  set memory_clock_gates {
+    u_obs_buffers.u_buffer0 u_obs_buffers.g_read[0].u_read_gate.u_cell
+    u_obs_buffers.u_buffer1 u_obs_buffers.g_read[1].u_read_gate.u_cell
+  }
+  set route_setup_margin 0.30
+}
