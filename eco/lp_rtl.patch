@@ -1,6 +1,6 @@
 --- a/rtl/trk_part.sv
 +++ b/rtl/trk_part.sv
-@@ -85,9 +85,31 @@
+@@ -85,9 +85,38 @@
    logic [63:0]               access_wdata;
    logic                      access_grant;
  
@@ -29,10 +29,17 @@
 +    .gated_clk  (active_clk)
 +  );
 +
++  // the gate closes once there is no work
++  always @(posedge clk) begin
++    if (rst_n && !head_valid && !filter_active && !cfg_busy && cmd_count == '0 && obs_count == '0) begin
++      assert (!part_active) else $error("idle gate open with no work");
++    end
++  end
++
    trk_part_queue u_queue (
      .clk          (clk),
      .rst_n        (rst_n),
-@@ -107,7 +129,7 @@
+@@ -107,7 +136,7 @@
      .CMD_DEPTH(CMD_DEPTH),
      .OBS_DEPTH(OBS_DEPTH)
    ) u_seq (
@@ -41,7 +48,7 @@
      .rst_n           (rst_n),
      .scan_en         (scan_en),
      .head_valid      (head_valid),
-@@ -131,7 +153,8 @@
+@@ -131,7 +160,8 @@
    );
  
    trk_filter u_filter (
@@ -51,7 +58,7 @@
      .rst_n           (rst_n),
      .scan_en         (scan_en),
      .issue_ok        (issue_ok),
-@@ -154,7 +177,8 @@
+@@ -154,7 +184,8 @@
      .cmd_data        (filter_cmd_data),
      .obs_valid       (filter_obs_valid),
      .obs_addr        (filter_obs_addr),
@@ -61,7 +68,7 @@
    );
  
    trk_part_memport u_memport (
-@@ -176,7 +200,7 @@
+@@ -176,7 +207,7 @@
      .WIDTH(64),
      .DEPTH(CMD_DEPTH)
    ) u_cmd_fifo (
@@ -70,7 +77,7 @@
      .rst_n    (rst_n),
      .scan_en  (scan_en),
      .push     (filter_cmd_valid),
-@@ -192,7 +216,7 @@
+@@ -192,7 +223,7 @@
      .WIDTH(74),
      .DEPTH(OBS_DEPTH)
    ) u_obs_fifo (
@@ -79,7 +86,7 @@
      .rst_n    (rst_n),
      .scan_en  (scan_en),
      .push     (filter_obs_valid),
-@@ -236,7 +260,8 @@
+@@ -236,7 +267,8 @@
      .access_addr     (access_addr),
      .access_wdata    (access_wdata),
      .access_grant    (access_grant),
@@ -139,7 +146,7 @@
    logic                       wrap;
    logic [OPS-1:0]             fire;
    logic [OPS-1:0]             prefire;
-@@ -412,6 +416,34 @@
+@@ -412,6 +416,38 @@
    logic [STAGES-1:0][15:0]    phase_correction_q;
  
    assign busy = |stage_valid;
@@ -162,8 +169,12 @@
 +  assign active = issue_valid | busy | (settle != '0);
 +
 +  // Every register that the gated clock drives keeps its value on an edge at
-+  // which active is low, as long as these are all clear then.
++  // which active is low, as long as these are all clear then. Once the filter
++  // has settled, active must fall, or the partition's gate would never close.
 +  always @(posedge free_clk) begin
++    if (rst_n && !issue_valid && !busy && settle == '0) begin
++      assert (!active) else $error("filter still active after it settled");
++    end
 +    if (rst_n && !active) begin
 +      assert (fire == '0 && fire_d1 == '0 && fire_d2 == '0 && lane_active == '0)
 +        else $error("operation or product in flight while the filter is idle");
@@ -174,7 +185,7 @@
    assign issue_ok = ~busy | (slot == LAST_SLOT);
    assign wrap = issue_valid | (busy & (slot == LAST_SLOT));
  
-@@ -532,7 +564,9 @@
+@@ -532,7 +568,9 @@
    end
  
    // the SRAM's output arrives late in the cycle, so nothing sits in front of this register
@@ -185,7 +196,7 @@
      read_data <= mem_rdata;
    end
  
-@@ -776,7 +810,8 @@
+@@ -776,7 +814,8 @@
        .negate   (lane_negate[lane]),
        .shift    (lane_shift[lane]),
        .addend   (lane_addend[lane]),
