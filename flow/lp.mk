@@ -53,7 +53,7 @@ lp-src: $(LP_SRC)/applied
 endif
 
 .PHONY: lp-synth lp-part-base lp-top-base lp-part lp-top lp lp-views lp-signoff \
-  lp-equivalence lp-equivalence-1.4 lp-idle lp-idle-bad lp-checks lp-lef-pins lp-lef-pins-bad lp-pictures lp-run handoff-lp
+  lp-equivalence lp-equivalence-1.4 lp-idle lp-idle-bad lp-idle-mutants lp-checks lp-lef-pins lp-lef-pins-bad lp-pictures lp-run handoff-lp
 
 # synthesis of the patched sources
 LP_NETLISTS := $(LP_SYNTH_DIR)/trk_part/trk_part.v $(LP_SYNTH_DIR)/trk_top/trk_top.v
@@ -143,7 +143,7 @@ lp-signoff: lp-views
 lp-equivalence: lp-views
 	$(lp_make) part-final-equivalence top-final-equivalence
 
-lp-checks: lp-equivalence lp-lef-pins lp-lef-pins-bad lp-idle lp-idle-bad lp-lockstep lp-lockstep-bad \
+lp-checks: lp-equivalence lp-lef-pins lp-lef-pins-bad lp-idle lp-idle-bad lp-idle-mutants lp-lockstep lp-lockstep-bad \
   power power-bad $(LP_PART_DIR)/5_place_chains.txt $(LP_TOP_DIR)/5_place_chains.txt
 	$(lp_make) checks check-spares check-antennas top-extra-drc
 
@@ -229,8 +229,9 @@ IDLE_SUMMARY := idle check
 LP_IDLE_TEST := same_channel
 
 # $(call idle_run,FILE_LIST,LOG)
+IDLE_ASSERTIONS := while the filter is idle\|filter still active after it settled\|idle gate open with no work
 idle_run = $(call simulate,$1,trk_tb,$2,+test=$(LP_IDLE_TEST)); status=$$?; \
-  if grep -q "while the filter is idle" $2; then echo "$(IDLE_SUMMARY): FAIL the filter's idle assertion fired" >> $2; false; \
+  if grep -q "$(IDLE_ASSERTIONS)" $2; then echo "$(IDLE_SUMMARY): FAIL an idle assertion fired" >> $2; false; \
   elif [ $$status -ne 0 ] || ! grep -q "BENCH PASS" $2; then echo "$(IDLE_SUMMARY): FAIL exit $$status" >> $2; false; \
   else echo "$(IDLE_SUMMARY): PASS" >> $2; fi
 
@@ -250,3 +251,28 @@ lp-idle-bad: $(LP_SRC)/applied
 	$(call file_list,$(LP_IDLE_DIR)/bad.f,$(filter-out $(LP_IDLE_BAD_FILE),$(LP_RTL_FILES)) $(LP_IDLE_BAD_COPY) \
 	  $(CELL_MODELS) $(MEMORY_MODELS) $(LP_SRC)/tb/trk_tb.sv)
 	$(call expect_failure,$(IDLE_SUMMARY),$(call idle_run,$(LP_IDLE_DIR)/bad.f,$(LP_IDLE_DIR)/bad.log),$(LP_IDLE_DIR)/bad.log)
+
+# Two mutants of the sign-off draw only hold the idle gate open, which no
+# port shows, and the mutant check reads the RTL without its assertions. Each
+# planted here must make the idle assertions fire in a testbench run.
+LP_IDLE_MUTANTS := obs_count filter_busy
+lp_idle_mutant_file_obs_count := trk_part.sv
+lp_idle_mutant_sed_obs_count := s/| (obs_count != '0);/| 1'b1;/
+lp_idle_mutant_file_filter_busy := trk_filter.sv
+lp_idle_mutant_sed_filter_busy := s/assign active = issue_valid | busy | /assign active = issue_valid | 1'b1 | /
+
+# $(call lp_idle_mutant,NAME)
+define lp_idle_mutant
+lp-idle-mutant-$1: $(LP_SRC)/applied
+	@mkdir -p $(LP_IDLE_DIR)/$1
+	sed "$(lp_idle_mutant_sed_$1)" $(LP_SRC)/rtl/$(lp_idle_mutant_file_$1) > $(LP_IDLE_DIR)/$1/$(lp_idle_mutant_file_$1)
+	@! cmp -s $(LP_SRC)/rtl/$(lp_idle_mutant_file_$1) $(LP_IDLE_DIR)/$1/$(lp_idle_mutant_file_$1) \
+	  || (echo "$(IDLE_SUMMARY): the mutant $1 no longer applies"; false)
+	$$(call file_list,$(LP_IDLE_DIR)/$1.f,$$(filter-out $(LP_SRC)/rtl/$(lp_idle_mutant_file_$1),$$(LP_RTL_FILES)) \
+	  $(LP_IDLE_DIR)/$1/$(lp_idle_mutant_file_$1) $$(CELL_MODELS) $$(MEMORY_MODELS) $(LP_SRC)/tb/trk_tb.sv)
+	$$(call expect_failure,$(IDLE_SUMMARY),$$(call idle_run,$(LP_IDLE_DIR)/$1.f,$(LP_IDLE_DIR)/$1.log),$(LP_IDLE_DIR)/$1.log)
+endef
+
+$(foreach mutant,$(LP_IDLE_MUTANTS),$(eval $(call lp_idle_mutant,$(mutant))))
+
+lp-idle-mutants: $(LP_IDLE_MUTANTS:%=lp-idle-mutant-%)
