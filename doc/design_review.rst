@@ -14,7 +14,8 @@ review of release 1.4's metal revision, whose reader had only the requirements a
 Lock flags and Command word of *Filter numerics*, Register map of the interface specification, Start-up
 of the integration notes, and Verification and Release 1.4 metal revision of the specification. G1 to
 G13 come from a review of release 1.5's speed grade, whose reader had only the requirements and the
-specification's section 125 MHz speed grade. Each
+specification's section 125 MHz speed grade. L1 to L18 come from a review of release 1.6's power
+work, whose reader had only the requirements and the specification's section Release 1.6 power. Each
 failing case is stated as it was found, against the plan or specification of that time.
 
 The review recomputed these budgets and found them to hold: the SRAM read path (6.82 ns with derate,
@@ -660,6 +661,128 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
      - The spares join no chain, as in release 1.3, and the scan check simulates the new netlists'
        chains.
      - make check-scan in make g125-checks
+   * - L1
+     - A partition's observation or profile request still pending when the three-cycle drain runs
+       out, because the top holds it back, would be frozen by the closed gate and taken again on
+       every edge.
+     - major
+     - Observations and commands wait in the output FIFOs, whose entries keep the gate open while
+       the top holds them back, and a profile request returns its data on the next cycle, inside
+       the drain. The section now names both FIFOs and the profile latency.
+     - make lp-lockstep (random back-pressure on cmd_ready and obs_ready, long stalls); the
+       filter's idle assertion in every testbench run
+   * - L2
+     - Bulk initialization runs for thousands of cycles, and if the sequencer or filter ran it, no
+       enable term would keep the gate open.
+     - major
+     - Bulk initialization runs in the register port, which stays on the free clock and keeps the
+       gate open in every state but idle. The section says so.
+     - epoch run and the testbench's bulk initialization in every run; make lp-lockstep
+   * - L3
+     - The section argued that the gate's early clock keeps its enable's setup safe, where the
+       early clock shortens the enable path.
+     - minor
+     - Corrected: the gate captures the enable about 1 ns before the registers' leaves, which
+       leaves the enable path about 7 ns.
+     - sign-off slack of trk_part_lp (the gate's enable is a timed endpoint)
+   * - L4
+     - The later clock of the gated registers costs setup on paths from gated to free registers and
+       hold on paths the other way, with no budget given.
+     - minor
+     - The tree builder balances the free and gated leaves against its skew bound, and repair
+       covers the rest; sign-off times both directions.
+     - sign-off slack of trk_part_lp and trk_top_lp (setup +0.348 and +0.756 ns, hold +0.057 and
+       +0.062 ns)
+   * - L5
+     - The bank select register was put both on the free clock and behind the gate.
+     - minor
+     - It is on the free clock with the state memory; the sentence that listed it behind the gate
+       is gone.
+     - none needed (text)
+   * - L6
+     - The spare registers' saving was claimed for the sustained run too, where the idle gate is
+       open most of the time.
+     - minor
+     - The estimate now gives the saving in idle, and in the sustained run only at the top.
+     - make power (breakdowns of both runs)
+   * - L7
+     - A metal fix that needs a register running while the partition idles finds no spare register
+       on a free leaf, and opening the idle gate for it gives back the saving.
+     - minor
+     - Accepted and listed as a weakness of the release: such a fix must open the gate through its
+       enable and loses the idle saving of that partition.
+     - none (listed in the README)
+   * - L8
+     - The busy and idle figures of one epoch sum to 6.88 uJ, against the epochs window's 6.77 mW.
+     - minor
+     - The windows are measured separately, the epochs window over three epochs; the section says
+       so and that they agree within 2%.
+     - make power
+   * - L9
+     - The windows' start and end times did not line up with the cycles at the testbench's period,
+       and the target did not name its window.
+     - minor
+     - The windows are given in simulated time and cycles at the testbench's 8.696 ns, and the
+       target names the epochs window.
+     - signoff/epoch/*.toml, make power
+   * - L10
+     - The section spoke of four multiplier lanes, where the partition has two.
+     - minor
+     - Corrected.
+     - none needed (text)
+   * - L11
+     - Two more scan registers cannot leave every chain's length as it was.
+     - minor
+     - The section now says only that the flow stitches six chains afresh; the scan check reads
+       their lengths.
+     - make check-scan in make lp-checks (6 chains, 4,789 flops, longest 799)
+   * - L12
+     - The assertion covers only the filter, and a fault in the FIFO or register port terms could
+       pass the testbench.
+     - minor
+     - A lockstep simulation of release 1.4's and 1.6's partitions compares every output on every
+       cycle under random traffic with long idle gaps and stalls. A formal proof against release
+       1.4 was tried and not reached.
+     - make lp-lockstep and lp-lockstep-bad; make lp-equivalence-1.4 (no answer)
+   * - L13
+     - The edge at which a register port access first changes a gated register was not given.
+     - note
+     - The port leaves idle at the edge that takes the request, and no gated register changes
+       before the next edge, for which the gate is open.
+     - make lp-lockstep (random register port operations)
+   * - L14
+     - The targets allowed latency up to 96 and a burst up to 4,300 cycles, which would hide a
+       wake-up cost.
+     - note
+     - The targets are now release 1.4's figures, 62 and 4,131 cycles, and the interval 32.
+     - sign-off bench of trk_part_lp and trk_top_lp (runs/signoff.csv)
+   * - L15
+     - The reset's kind in the enable was not given.
+     - note
+     - rst_n is the partition's reset as the top delivers it, asserted at once and released on clk;
+       the gate is open while it is low.
+     - reset check and reset sweeps in make lp-checks
+   * - L16
+     - Other inputs from the top, such as profile data, might reach gated registers while the
+       partition idles.
+     - note
+     - The partition reads profile data only for its own request, one cycle later, and no other
+       input reaches a gated register; the section says so.
+     - make lp-lockstep
+   * - L17
+     - The top's tree text named release 1.5 without defining it, gave no lead for the banks, and a
+       hand-placed buffer sat beside 'trees planned by hand: not taken'.
+     - note
+     - Release 1.5 is named as the 125 MHz grade, the banks' lead is given (about 0.3 ns), and the
+       fix that is not taken is a top tree rebuilt by hand.
+     - sign-off slack of trk_top_lp; runs/paths_1_6.txt
+   * - L18
+     - The 0.1 ns target did not say which quantities it bounds, nor which partition's activity
+       gives the partition's power.
+     - note
+     - The targets name flat timing against each level's own and the boundary paths against the
+       views, and the power comes from u_part0.
+     - make check-flat-timing and check-boundary in make lp-checks
 
 Surviving mutants
 -----------------
@@ -740,3 +863,27 @@ against the unmutated RTL, beside a control change that the same runs catch.
        the 253,413 rising edges. The outputs differ in all eleven runs when entry 4 is never written,
        and also when the same inversion is placed at the gate of the FIFO's output register, which then
        loads half a cycle early.
+
+Release 1.6's draw at the partition (trk_part_lp) catches 26 of 30, the bar. Two of its four
+survivors are the two above, as numbers 19 and 26 of that draw, and two are new, each in the idle
+gate's enable. Both only hold the gate open, so every register still takes its value at
+every edge and no port differs; the partition's power rises instead. The mutant check reads the RTL
+without its assertions, so the filter's and the partition's idle assertions, which catch both, do not
+count there. ``make lp-idle-mutants`` plants each into a copy of the RTL, and a testbench run then
+fails on an assertion, where the unmutated RTL passes (``make lp-idle``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - reason no port differs
+   * - 11
+     - the gate enable's term obs_count != 0 stuck at 1
+     - The gate never closes, and the partition behaves as release 1.4's, whose registers all run on
+       every edge. The assertion that the enable falls once there is no work fires.
+   * - 17
+     - busy stuck at 1 in the filter's activity
+     - The filter stays active and the gate open, with the same effect. The assertion that the filter's
+       activity falls once it has settled fires.

@@ -23,6 +23,13 @@ compares them pin by pin. The memory inventory is the same (twelve 512x64 SRAMs)
 stitched afresh, with the same count and lengths, so the chains' order differs from release 1.4's. The
 grade's clocks and port budgets are given under Clocks and resets and Pins below.
 
+``make handoff-lp`` writes the views of release 1.6, the power release at 115 MHz, to build/handoff_1_6
+in the same form. Its layouts are new at both levels, so every view is new, while the die, the pins and
+their shapes, the supply pins, the pin order of both LEF views and the memory inventory are release
+1.4's (``make lp-checks`` compares the pins). The clocks, port budgets and limits are release 1.4's.
+What changes for the chip is the block's power and its idle behaviour, given under Power and Scan and
+modes below.
+
 Release 1.3 adds spare cells and margin buffers in free sites, and release 1.4 changes only metal and
 via layers (see Spare cells and metal fixes below). In both, the die, the pins and their shapes, the
 supply pins, the top's LEF, the scan chains and the memory inventory are those of release 1.2. The
@@ -172,6 +179,17 @@ its own grid, and each partition 1.5% in its grid. The chip's drop to the pins i
 figures and must be held within the rest of the chip's own budget. The block's average current at 115
 MHz is estimated at 51 mA.
 
+Release 1.6 stops most of each partition's clock while the partition has no work: nothing queued, in
+flight or waiting in an output FIFO, and no register port operation. In the receiver, with the 512
+correlations of each 1 ms epoch arriving at its start, the partitions are idle for about 95% of the
+time, and the block's power over an epoch drops by about two thirds against release 1.4 (the
+specification, section Release 1.6 power). The block needs no signal for this and shows no change at
+its ports: a correlation or a register port access that reaches an idle partition opens its gate for
+the next clock edge, with no added latency, and the figures of the interface specification hold
+unchanged. The supply current therefore steps from its idle value to its busy value within one clock
+cycle at the start of each epoch's burst, and falls back a few cycles after the burst ends. Sign-off judges
+the grid's static drop at the sustained workload's power.
+
 Scan and modes
 --------------
 
@@ -196,6 +214,10 @@ Each chain belongs to one clock domain and one level.
      - pclk
      - the top's pclk-domain flops
 
+Release 1.6's idle gate in each partition is a clock gate like the others, with scan_en as its test
+enable, so it is open in scan shift and the chains shift as before; its two counter registers join the
+chains, which keep their count and stay within their lengths.
+
 The SRAMs have no scan, and their BIST ports are tied off. The chain order of each level is written by
 the flow next to its netlist and is used by the scan shift simulation.
 
@@ -210,7 +232,9 @@ of clk. Every spare input is tied low, every output is open, and the spare flops
 The cells are named spare_c<cluster>_<kind> and are marked dont_touch in the databases, so they
 belong in the netlist and the GDS and must be kept by any later step that optimizes or removes logic.
 No standard-cell register lies more than 150 um from a cluster (the specification, section Release
-1.3 spare cells). The spares add about 15,000 um2 and a little leakage to each level.
+1.3 spare cells). The spares add about 15,000 um2 and a little leakage to each level. In release 1.6
+each spare flop sits on a leaf behind a clock gate, so it is clocked only while that gate is open, and
+a fix that needs it running must also open that gate through the gate's enable.
 
 Release 1.4 is the first metal revision. Its ID register reads 0x54524B02, and its phase lock flag is
 set from a lock count of 10 (see Start-up). Six spares of one partition cluster and three of one top

@@ -253,3 +253,58 @@ comparison of both LEF views with release 1.4's. The trial build g6r (4f0d2ad) a
 ``make checks-bad`` on the same layouts (``make g125-run G125_TARGETS=checks-bad``) caught all 30
 planted faults, the reset benches' at clk 8.0 ns among them. The strict antenna check gave the
 grade's top 0 markers in 31 rules.
+
+Release 1.6
+-----------
+
+``make lp-checks`` runs every check of ``make checks`` on release 1.6's layouts, adds the spare
+report, the strict antenna check, the kit's extra DRC rules on the top's GDS, the equivalence of both
+final netlists with release 1.6's RTL, the pin comparison of both LEF views with release 1.4's, the
+idle assertions with their planted faults, the lockstep run of releases 1.4 and 1.6 and the power
+measurement with its targets. In this session they ran one by one in the working build (build/,
+GDS c764f522 and d0efd829, which a fresh build of the same commit repeated), since no record run of
+``make signoff`` with release 1.6 was made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - equivalence
+     - both final netlists EQUIVALENT to release 1.6's RTL; against release 1.4's RTL no answer
+       (``make lp-equivalence-1.4``, exit 2, not part of ``make lp-checks``)
+   * - LEF pins
+     - trk_part 402 pins with 493 shapes and trk_top 394 pins with 710 shapes, as in release 1.4; the
+       planted fault fails
+   * - idle assertions (``make lp-idle``)
+     - pass on the RTL; the planted fault and the two power-only mutants each make an assertion fire
+   * - lockstep of releases 1.4 and 1.6
+     - 2,000,000 cycles, every output equal, the gate closed 5,122 times; the planted fault fails at
+       cycle 45,296
+   * - power (targets)
+     - epochs -76.3% and -65.7%, sustained -51.1% and -43.9% against release 1.4
+       (runs/power_breakdown_1_6.txt)
+   * - reset check, reset sweeps
+     - pass (1,597 rst_n offsets)
+   * - scan shift
+     - 6 chains of 4,789 flops and 32 chains of 22,455 flops, longest 799
+   * - utilization
+     - 54.40% on the routed partition, against 51.5% to 54.5%
+   * - grid currents
+     - worst 20.6% (partition) and 26.1% (top) of the DC limit, on Metal1
+   * - flat timing, functional mode
+     - slow setup +0.346 ns, fast hold +0.077 ns between registers, four partitions
+   * - boundary paths
+     - within -0.023 ns (slow) and +0.001 ns (fast) of flat timing
+   * - floorplan, TopMetal2 spacing, views, delivered SDC, GDS structures
+     - pass
+   * - spare report
+     - 96 clusters at the partition (largest distance 132.6 um) and 97 at the top (105.6 um)
+   * - strict antennas
+     - 0 markers on the top's GDS in 31 rules
+
+The kit's extra DRC rules (862 in all) on release 1.5's top GDS, which release 1.5's record and
+release runs did not run, passed with 0 markers in 1,474 s: a copy of trk_top_g125.toml with
+extra_rules set, run with --only drc on the release build (build/rel20), as ``make top-extra-drc``
+writes it. ``make checks-bad`` was not run on release 1.6's layouts.

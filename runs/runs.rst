@@ -163,6 +163,18 @@ top-g125-3, buf_4 outputs         4f0d2ad-    sign-off (fail)  -0.116    -0.116 
 top-g125-4, route margin 0.30     4f0d2ad     sign-off slack   +0.118    0.000    +0.062  0         0      396,160
 part-g125-5 whole signoff         4f0d2ad     sign-off (fail)  +0.183    0.000    +0.055  0         0      631,137
 top-g125-4 whole signoff          4f0d2ad     sign-off (fail)  +0.118    0.000    +0.062  0         0      396,160
+part-lp-1, activity OR            a241aa0-    spare, fill      +0.361    0.000    +0.066  0         0      641,984
+part-lp-2, settle counter         a241aa0-    spare, fill      +0.502    0.000    +0.071  0         0      633,182
+part-lp-2 signoff slack           a241aa0-    sign-off slack   +0.362    0.000    +0.072  0         0      633,182
+top-lp-1                          a241aa0-    spare, fill      +0.801    0.000    +0.012  0         0      407,852
+top-lp-1 signoff slack            a241aa0-    sign-off slack   +0.213    0.000    +0.020  0         0      407,852
+part-lp-3, memory on free clock   a241aa0     spare, fill      +0.474    0.000    +0.074  0         0      634,775
+part-lp-3 signoff slack           a241aa0     sign-off slack   +0.348    0.000    +0.057  0         0      634,775
+top-lp-2, banks 5 levels up       a241aa0-    sign-off (fail)  +0.312    0.000    +0.070  0         0      --
+top-lp-3, bank buffer             a241aa0-    sign-off slack   +0.629    0.000    +0.061  0         0      --
+top-lp-4, bank clock from gate    de203fc     sign-off slack   +0.756    0.000    +0.062  0         0      404,141
+part-lp-3 whole signoff           9197517     sign-off         +0.348    0.000    +0.057  0         0      634,775
+top-lp-4 whole signoff            9197517     sign-off (fail)  +0.756    0.000    +0.062  0         0      404,141
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The g125 rows (release 1.5) each rebuilt the partition from synthesis at 8.0 ns, in the trial
@@ -174,6 +186,12 @@ failed on the record alone (and the top's on its levels check, which reads the
 partition's verdict). The top's failed rows are the clock slew at a shared spare leaf (top-g125-1),
 a scan output over a buf_1's load (top-g125-2) and the reset path to the far partition
 (top-g125-3); a commit with - ran the working tree just before that commit.
+
+The lp rows (release 1.6) were laid out in the working build (build/) and judged by sign-off's slack
+and electrical checks between layouts; runs/power_1_6.rst records them. top-lp-2 failed the clock
+slew at the moved bank pins, and the whole sign-off of top-lp-4 failed its levels check alone, because
+the partition's sources changed after the partition's run; both levels were signed off again (see
+runs/power_1_6.rst).
 
 The spare rows (release 1.3) ran on release 1.2's routed databases and the metal rows (release 1.4)
 on the spare rows' databases, in build/w17, a copy of the release 1.2 build; runs/spares_1_3.rst and
@@ -264,3 +282,8 @@ Records
 * `grade_1_5.rst`: the 125 MHz trial of release 1.4's layouts by path class,
   the attempts that closed release 1.5 at 8.0 ns, its record run and the
   figures against release 1.4.
+* `power_1_6.rst`: release 1.4's and 1.6's power on the epoch run and the
+  sustained workload by group and unit, the attempts at the idle gate and the
+  top's bank clock, the equivalence runs and release 1.6's sign-off.
+  `power_breakdown_1_6.txt` holds the full tables and `paths_1_6.txt` the
+  worst setup path of each level.

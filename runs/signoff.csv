@@ -53,6 +53,24 @@ trk_part_g125,setup_slack_ns,0.183181
 trk_part_g125,synth_cells,28402
 trk_part_g125,timed_endpoints,21488
 trk_part_g125,wire_length_um,2.74556e+06
+trk_part_lp,bench_burst_cycles,4131
+trk_part_lp,bench_burst_end_ns,665054
+trk_part_lp,bench_burst_start_ns,537699
+trk_part_lp,bench_latency_cycles,62
+trk_part_lp,bench_partition_major_cycles,15855
+trk_part_lp,bench_update_interval_cycles,32
+trk_part_lp,cell_area_um2,634775
+trk_part_lp,core_area_um2,1.71863e+06
+trk_part_lp,die_area_um2,1.74341e+06
+trk_part_lp,excepted_endpoints,0
+trk_part_lp,exceptions,4
+trk_part_lp,hold_slack_ns,0.056524
+trk_part_lp,period_ns,8.695
+trk_part_lp,power_mw,4.00487
+trk_part_lp,setup_slack_ns,0.348255
+trk_part_lp,synth_cells,28973
+trk_part_lp,timed_endpoints,21502
+trk_part_lp,wire_length_um,2.6979e+06
 trk_part_metal,bench_burst_cycles,4131
 trk_part_metal,bench_burst_end_ns,665054
 trk_part_metal,bench_burst_start_ns,537699
@@ -146,6 +164,25 @@ trk_top_g125,setup_slack_ns,0.117617
 trk_top_g125,synth_cells,13733
 trk_top_g125,timed_endpoints,22153
 trk_top_g125,wire_length_um,3.51043e+06
+trk_top_lp,bench_burst_cycles,4131
+trk_top_lp,bench_burst_end_ns,665054
+trk_top_lp,bench_burst_start_ns,537699
+trk_top_lp,bench_latency_cycles,62
+trk_top_lp,bench_partition_major_cycles,15855
+trk_top_lp,bench_update_interval_cycles,32
+trk_top_lp,cell_area_um2,404141
+trk_top_lp,core_area_um2,9.31784e+06
+trk_top_lp,die_area_um2,9.45717e+06
+trk_top_lp,excepted_endpoints,6840
+trk_top_lp,exceptions,12
+trk_top_lp,hold_slack_ns,0.061877
+trk_top_lp,max_delays_ns,68.695
+trk_top_lp,period_ns,8.695
+trk_top_lp,power_mw,20.5405
+trk_top_lp,setup_slack_ns,0.755846
+trk_top_lp,synth_cells,13907
+trk_top_lp,timed_endpoints,22153
+trk_top_lp,wire_length_um,3.61154e+06
 trk_top_metal,bench_burst_cycles,4131
 trk_top_metal,bench_burst_end_ns,665054
 trk_top_metal,bench_burst_start_ns,537699
