@@ -60,11 +60,13 @@ power-measure:
 power_labels = $(foreach release,$(POWER_RELEASES),--run $(release):sustained=$(call power_sustained_$(release),$1) \
   $(foreach window,$(POWER_WINDOWS),--run $(release):$(window)=$(POWER_DIR)/$(release)/trk_$1_$(window)))
 
+# $(call power_breakdown,LEVEL)
+power_breakdown = $(PYTHON_EXE) scripts/power_breakdown.py $(call power_labels,$1) \
+  --output $(POWER_DIR)/breakdown_trk_$1.txt > $(POWER_DIR)/breakdown_trk_$1.log 2>&1
+
 power-breakdown: power-measure
-	$(foreach level,part top,$(call checked_run,$(POWER_SUMMARY),$(PYTHON_EXE) scripts/power_breakdown.py \
-	  $(call power_labels,$(level)) --output $(POWER_DIR)/breakdown_trk_$(level).txt \
-	  > $(POWER_DIR)/breakdown_trk_$(level).log 2>&1,$(POWER_DIR)/breakdown_trk_$(level).log)
-	)
+	$(call checked_run,$(POWER_SUMMARY),$(call power_breakdown,part),$(POWER_DIR)/breakdown_trk_part.log)
+	$(call checked_run,$(POWER_SUMMARY),$(call power_breakdown,top),$(POWER_DIR)/breakdown_trk_top.log)
 
 # On the epoch run each level takes at least 30% less than release 1.4, the
 # top with its partitions, and on the sustained workload no more.
@@ -90,5 +92,5 @@ power-bad: power-measure
 	$(call expect_failure,$(POWER_SUMMARY),$(PYTHON_EXE) scripts/power_breakdown.py \
 	  --run bad=$(POWER_BAD_DIR)/trk_part_epochs > $(POWER_BAD_DIR)/breakdown.log 2>&1,$(POWER_BAD_DIR)/breakdown.log)
 	$(call expect_failure,$(POWER_TARGETS_SUMMARY),$(PYTHON_EXE) scripts/power_targets.py \
-	  --target trk_part:epochs=$(call power_epochs_report,1.4,part),$(call power_epochs_report,1.4,part),0.70 \
+	  --target trk_part:epochs=$(call power_epochs_report,1.4,part)$(comma)$(call power_epochs_report,1.4,part)$(comma)0.70 \
 	  > $(POWER_BAD_DIR)/targets.log 2>&1,$(POWER_BAD_DIR)/targets.log)
