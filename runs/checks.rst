@@ -307,4 +307,6 @@ GDS c764f522 and d0efd829, which a fresh build of the same commit repeated), sin
 The kit's extra DRC rules (862 in all) on release 1.5's top GDS, which release 1.5's record and
 release runs did not run, passed with 0 markers in 1,474 s: a copy of trk_top_g125.toml with
 extra_rules set, run with --only drc on the release build (build/rel20), as ``make top-extra-drc``
-writes it. ``make checks-bad`` was not run on release 1.6's layouts.
+writes it. ``make checks-bad`` on release 1.6's layouts (``make lp-run LP_TARGETS=checks-bad``) caught
+all 30 planted faults. ``make handoff-lp`` wrote the views, with twelve RM_IHPSG13_1P_512x64_c2_bm_bist
+in the memory inventory.

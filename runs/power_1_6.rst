@@ -284,6 +284,12 @@ partition's sources newer than its report; every other check passed. Both were r
      - 26/30, 20/20
      - 26/30, 19/20
 
+Both then passed under --release on the same layouts, one after the other, with every recorded figure
+within 2% (runs/signoff_trk_part_lp.txt and runs/signoff_trk_top_lp.txt hold their check lines)::
+
+  SIGNOFF PASS trk_part_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS trk_top_lp: 31 passed; not applicable: frozen, rebuilt, faults
+
 The partition's margin of +0.348 ns keeps the 0.3 ns that the targets ask for, 0.136 ns less than
 release 1.4's. Flat timing gives +0.346 ns setup and +0.077 ns hold, and the boundary paths agree with
 the views within 0.023 ns. The top's mutant draw leaves one control mutant uncaught, within its bar
@@ -294,5 +300,5 @@ Not run in this record
 
 The record and release runs of ``make signoff`` with release 1.6 in them were not run: each takes
 longer than the rest of the session that built release 1.6. Release 1.6's project checks ran one by
-one in the working build (runs/checks.rst, section Release 1.6). ``make checks-bad`` on release 1.6's
-layouts and ``make survivors`` with release 1.6's bench were not run.
+one in the working build (runs/checks.rst, section Release 1.6), ``make checks-bad`` among them.
+``make survivors`` with release 1.6's bench was not run.

@@ -175,6 +175,10 @@ top-lp-3, bank buffer             a241aa0-    sign-off slack   +0.629    0.000  
 top-lp-4, bank clock from gate    de203fc     sign-off slack   +0.756    0.000    +0.062  0         0      404,141
 part-lp-3 whole signoff           9197517     sign-off         +0.348    0.000    +0.057  0         0      634,775
 top-lp-4 whole signoff            9197517     sign-off (fail)  +0.756    0.000    +0.062  0         0      404,141
+part-lp-3 signoff, recorded       0c29cd7     sign-off         +0.348    0.000    +0.057  0         0      634,775
+top-lp-4 signoff, recorded        0c29cd7     sign-off         +0.756    0.000    +0.062  0         0      404,141
+part-lp-3 signoff, --release      6aced7e     sign-off         +0.348    0.000    +0.057  0         0      634,775
+top-lp-4 signoff, --release       6aced7e     sign-off         +0.756    0.000    +0.062  0         0      404,141
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The g125 rows (release 1.5) each rebuilt the partition from synthesis at 8.0 ns, in the trial
