@@ -303,6 +303,8 @@ GDS c764f522 and d0efd829, which a fresh build of the same commit repeated), sin
      - 96 clusters at the partition (largest distance 132.6 um) and 97 at the top (105.6 um)
    * - strict antennas
      - 0 markers on the top's GDS in 31 rules
+   * - top DRC, extra rules (``make top-extra-drc``)
+     - 862 rules, 0 markers, 1,429 s
 
 The kit's extra DRC rules (862 in all) on release 1.5's top GDS, which release 1.5's record and
 release runs did not run, passed with 0 markers in 1,474 s: a copy of trk_top_g125.toml with

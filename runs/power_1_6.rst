@@ -12,7 +12,8 @@ design, and ``make lp`` builds it.
 .. image:: trk_top_lp.png
    :width: 480
 
-The pictures come from ``make lp-pictures`` on the working build (build/, commit de203fc). The
+The pictures come from ``make lp-pictures`` on the working build (build/), whose layouts were signed
+off at 0c29cd7. The
 partition's picture frames the idle gate near the middle of the logic; the top's frames the two
 buffers that clock the observation buffers' banks, at the south edge beside the banks.
 
