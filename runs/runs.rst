@@ -179,8 +179,8 @@ part-lp-3 signoff, recorded       0c29cd7     sign-off         +0.348    0.000  
 top-lp-4 signoff, recorded        0c29cd7     sign-off         +0.756    0.000    +0.062  0         0      404,141
 part-lp-3 signoff, --release      6aced7e     sign-off         +0.348    0.000    +0.057  0         0      634,775
 top-lp-4 signoff, --release       6aced7e     sign-off         +0.756    0.000    +0.062  0         0      404,141
-top-lp DRC, extra rules           d12dea8     sign-off (drc)   --        --       --      --        0      404,141
-top-g125 DRC, extra rules         d12dea8     sign-off (drc)   --        --       --      --        0      396,160
+top-lp DRC, extra rules           6aced7e     sign-off (drc)   --        --       --      --        0      404,141
+top-g125 DRC, extra rules         0c29cd7     sign-off (drc)   --        --       --      --        0      396,160
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The g125 rows (release 1.5) each rebuilt the partition from synthesis at 8.0 ns, in the trial
