@@ -302,4 +302,7 @@ Not run in this record
 The record and release runs of ``make signoff`` with release 1.6 in them were not run: each takes
 longer than the rest of the session that built release 1.6. Release 1.6's project checks ran one by
 one in the working build (runs/checks.rst, section Release 1.6), ``make checks-bad`` among them.
-``make survivors`` with release 1.6's bench was not run.
+``make survivors`` was not run for release 1.6: its harness reads release 1.1's design file
+(designs/trk_part.json), and a call through ``make lp-run`` mixed release 1.6's RTL with it and
+failed for that reason alone. The two survivors that it covers are numbers 19 and 26 of release 1.6's
+draw (doc/design_review.rst, section Surviving mutants).
