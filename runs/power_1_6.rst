@@ -305,4 +305,4 @@ one in the working build (runs/checks.rst, section Release 1.6), ``make checks-b
 ``make survivors`` was not run for release 1.6: its harness reads release 1.1's design file
 (designs/trk_part.json), and a call through ``make lp-run`` mixed release 1.6's RTL with it and
 failed for that reason alone. The two survivors that it covers are numbers 19 and 26 of release 1.6's
-draw (doc/design_review.rst, section Surviving mutants).
+draw (the design review, section Surviving mutants).
