@@ -218,15 +218,15 @@ extraction add the fan-out wires' capacitance and take the path to +0.348 ns. Re
 Equivalence
 -----------
 
-eqcheck proves both final netlists equal to release 1.6's RTL (``make lp-equivalence``, mode replace,
-exit 0), and sign-off's equiv and rtl checks pass at both levels. Against release 1.4's RTL
-(``make lp-equivalence-1.4``) eqcheck gave no answer: in mode replace it found no relation between the
-registers (exit 2); with the reset named, with unset registers chosen after the reset and with
-registers paired and the clock gates read as enables, it ran out of its budget or stopped on
-registers without a partner (exit 2). With the banks behind the gate (attempt 2) it found a
-difference at their clock pins (exit 1). The lockstep simulation (``make lp-lockstep``) stands in:
-release 1.4's and 1.6's partitions, side by side on the same inputs for 2,000,000 cycles of random
-traffic, gave the same outputs on every cycle, with the gate closing 5,122 times. Seven more seeds
+The equivalence checker proves both final netlists equal to release 1.6's RTL (``make
+lp-equivalence``), and sign-off's equiv and rtl checks pass at both levels. Against release 1.4's RTL
+(``make lp-equivalence-1.4``) it gave no answer, in any of the ways tried that tools/README.rst lists:
+it found no relation between the registers, or ran out of its budget, or stopped on registers without a
+partner. With the banks behind the gate (attempt 2) it found a difference at their clock pins.
+
+The lockstep simulation (``make lp-lockstep``) stands in: release 1.4's and 1.6's partitions, side by
+side on the same inputs for 2,000,000 cycles of random traffic, gave the same outputs on every cycle,
+with the gate closing 5,122 times. Seven more seeds
 of 2,000,000 cycles each, run outside make, passed as well. Its planted fault, the command FIFO term
 left out of the gate's enable, fails at cycle 45,296. The filter's idle assertion held in every
 testbench run on the RTL, and its planted fault fails (``make lp-idle-bad``). A planted fault that
