@@ -53,7 +53,7 @@ lp-src: $(LP_SRC)/applied
 endif
 
 .PHONY: lp-synth lp-part-base lp-top-base lp-part lp-top lp lp-views lp-signoff \
-  lp-equivalence lp-equivalence-1.4 lp-idle lp-idle-bad lp-idle-mutants lp-checks lp-lef-pins lp-lef-pins-bad lp-pictures lp-run handoff-lp
+  lp-equivalence lp-equivalence-1.4 lp-idle lp-idle-bad lp-idle-mutants lp-checks lp-lef-pins lp-lef-pins-bad lp-pictures lp-run handoff-lp handoff
 
 # synthesis of the patched sources
 LP_NETLISTS := $(LP_SYNTH_DIR)/trk_part/trk_part.v $(LP_SYNTH_DIR)/trk_top/trk_top.v
@@ -199,6 +199,10 @@ lp-run: $(LP_PART_DIR)/5_place_chains.txt $(LP_TOP_DIR)/5_place_chains.txt
 
 handoff-lp: lp-views
 	$(lp_make) HANDOFF_DIR=$(BUILD)/handoff_1_6 handoff-views
+
+# the current release's hand-off: release 1.6's views in build/handoff
+handoff: lp-views
+	$(lp_make) handoff-views
 
 endif
 

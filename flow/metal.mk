@@ -43,7 +43,7 @@ endif
 ifndef ECO_MODE
 
 .PHONY: metal-eco metal-part metal-top metal-views metal-signoff metal-equivalence metal-equivalence-bad \
-  metal-prove-spare-part metal-prove-spare-top metal-checks metal-pictures metal-layers metal-run handoff
+  metal-prove-spare-part metal-prove-spare-top metal-checks metal-pictures metal-layers metal-run handoff-metal
 
 # metal-only stage of each level on its routed release 1.3 database, then the
 # level's own finishing stage, which finds no gap to fill and writes the final
@@ -166,8 +166,8 @@ metal-checks: metal-equivalence metal-equivalence-bad metal-layers $(METAL_PART_
 metal-run: $(METAL_PART_DIR)/5_place_chains.txt $(METAL_TOP_DIR)/5_place_chains.txt
 	$(metal_make) $(ECO_TARGETS)
 
-# hand-off of release 1.4, the current release
-handoff: metal-views
-	$(metal_make) handoff-views
+# hand-off of release 1.4 (make handoff writes release 1.6's, flow/lp.mk)
+handoff-metal: metal-views
+	$(metal_make) HANDOFF_DIR=$(BUILD)/handoff_1_4 handoff-views
 
 endif
