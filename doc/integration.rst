@@ -9,9 +9,11 @@ given in *Interface specification*, and the design in *Carrier tracking array sp
 Views
 -----
 
-``make handoff`` writes the views of release 1.4 (the metal-only layouts of both levels) to
-build/handoff, one folder a level, with the memory inventory of both final netlists beside them
-(memory_inventory.txt). ``make handoff-spare`` writes release 1.3's views to build/handoff_1_3,
+``make handoff`` writes the views of release 1.6 (the power release at 115 MHz, both levels laid out
+afresh) to build/handoff, one folder a level, with the memory inventory of both final netlists beside
+them (memory_inventory.txt); ``make handoff-lp`` writes the same views to build/handoff_1_6.
+``make handoff-metal`` writes release 1.4's views (the metal-only layouts of both levels) to
+build/handoff_1_4, ``make handoff-spare`` release 1.3's to build/handoff_1_3,
 ``make handoff-eco`` release 1.2's to build/handoff_1_2, and ``make handoff-base`` release 1.1's to
 build/handoff_base, all in the same form.
 
@@ -23,10 +25,9 @@ compares them pin by pin. The memory inventory is the same (twelve 512x64 SRAMs)
 stitched afresh, with the same count and lengths, so the chains' order differs from release 1.4's. The
 grade's clocks and port budgets are given under Clocks and resets and Pins below.
 
-``make handoff-lp`` writes the views of release 1.6, the power release at 115 MHz, to build/handoff_1_6
-in the same form. Its layouts are new at both levels, so every view is new, while the die, the pins and
-their shapes, the supply pins, the pin order of both LEF views and the memory inventory are release
-1.4's (``make lp-checks`` compares the pins). The clocks, port budgets and limits are release 1.4's.
+Release 1.6's views (``make handoff``) are in the same form. Its layouts are new at both levels, so
+every view is new, while the die, the pins and their shapes, the supply pins, the pin order of both
+LEF views and the memory inventory are release 1.4's (``make lp-checks`` compares the pins). The clocks, port budgets and limits are release 1.4's.
 What changes for the chip is the block's power and its idle behaviour, given under Power and Scan and
 modes below.
 
@@ -145,7 +146,7 @@ The APB pins, meas_strobe, pclk, presetn and the scan pins are on the west edge.
 abuts the south edge, so its ports have 3.1 ns of the clk period outside trk_top, and the AXI4 and
 strobe ports 4.2 ns. In release 1.5, at 8.0 ns, they have 2.85 and 3.85 ns, the same shares of the
 period, which assumes that the correlator bank and the fabric close at 125 MHz as well. A chip whose
-neighbours need the 115 MHz budgets uses release 1.4. The APB ports keep 9 ns against pclk and the
+neighbours need the 115 MHz budgets uses release 1.6 (or 1.4). The APB ports keep 9 ns against pclk and the
 scan ports 8 ns in shift.
 
 The south pins are on Metal4 at a 4.8 um pitch, from x = 1,318.56 um (corr_valid) to 2,552.16 um, with
