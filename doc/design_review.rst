@@ -870,7 +870,10 @@ gate's enable. Both only hold the gate open, so every register still takes its v
 every edge and no port differs; the partition's power rises instead. The mutant check reads the RTL
 without its assertions, so the filter's and the partition's idle assertions, which catch both, do not
 count there. ``make lp-idle-mutants`` plants each into a copy of the RTL, and a testbench run then
-fails on an assertion, where the unmutated RTL passes (``make lp-idle``).
+fails on an assertion, where the unmutated RTL passes (``make lp-idle``). ``make lp-survivors`` runs
+survivors 19 and 26 in lockstep beside release 1.6's partition over release 1.6's twelve bench runs,
+with the same four controls: no output differs at any of the 322,591 rising edges, the changes acted
+24 and 1,026 times, and every control differs.
 
 .. list-table::
    :header-rows: 1

@@ -53,7 +53,7 @@ lp-src: $(LP_SRC)/applied
 endif
 
 .PHONY: lp-synth lp-part-base lp-top-base lp-part lp-top lp lp-views lp-signoff \
-  lp-equivalence lp-equivalence-1.4 lp-idle lp-idle-bad lp-idle-mutants lp-checks lp-lef-pins lp-lef-pins-bad lp-pictures lp-run handoff-lp handoff
+  lp-equivalence lp-equivalence-1.4 lp-idle lp-idle-bad lp-idle-mutants lp-checks lp-lef-pins lp-lef-pins-bad lp-pictures lp-run lp-survivors handoff-lp handoff
 
 # synthesis of the patched sources
 LP_NETLISTS := $(LP_SYNTH_DIR)/trk_part/trk_part.v $(LP_SYNTH_DIR)/trk_top/trk_top.v
@@ -196,6 +196,13 @@ lp-pictures: $(LP_PART_DIR)/spares.png $(LP_TOP_DIR)/spares.png $(LP_PART_DIR)/g
 # any other base target on the finished layouts: make lp-run LP_TARGETS="check-scan"
 lp-run: $(LP_PART_DIR)/5_place_chains.txt $(LP_TOP_DIR)/5_place_chains.txt
 	$(lp_make) $(LP_TARGETS)
+
+# the partition's two surviving mutants of release 1.1's draw, which release
+# 1.6's draw keeps, in lockstep beside release 1.6's partition over release
+# 1.6's bench runs, with the same controls that must show
+lp-survivors: lp-src
+	$(lp_make) SURVIVOR_DESIGN=designs/trk_part_lp.json SURVIVOR_DIR=$(BUILD)/survivors/lp \
+	  SURVIVOR_BENCH="tests/survivors/trk_part_lockstep.sv $(LP_SRC)/tb/trk_tb.sv" survivors
 
 handoff-lp: lp-views
 	$(lp_make) HANDOFF_DIR=$(BUILD)/handoff_1_6 handoff-views

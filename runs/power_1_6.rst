@@ -302,7 +302,14 @@ Not run in this record
 The record and release runs of ``make signoff`` with release 1.6 in them were not run: each takes
 longer than the rest of the session that built release 1.6. Release 1.6's project checks ran one by
 one in the working build (runs/checks.rst, section Release 1.6), ``make checks-bad`` among them.
-``make survivors`` was not run for release 1.6: its harness reads release 1.1's design file
-(designs/trk_part.json), and a call through ``make lp-run`` mixed release 1.6's RTL with it and
-failed for that reason alone. The two survivors that it covers are numbers 19 and 26 of release 1.6's
-draw (the design review, section Surviving mutants).
+The first call of ``make survivors`` for release 1.6, through ``make lp-run``, mixed release 1.1's
+design file (designs/trk_part.json) with release 1.6's RTL and failed for that reason alone.
+``make lp-survivors`` now runs the harness on release 1.6's design file, RTL and testbench (the
+harness applies each mutation in the folder that holds the design's rtl/, and the three mutations of
+the observation FIFO keep one line of context, so that they apply to release 1.6's trk_part.sv,
+where the FIFO is clocked by the idle gate; on release 1.1's RTL they give the same files as
+before). In the working build: both survivors, numbers 19 and 26 of release 1.6's draw, leave every
+output of the four partitions equal to the unmutated release 1.6 partition's over its twelve bench
+runs (322,591 rising edges; the changes acted 24 and 1,026 times), and all four controls differ
+(12, 1, 12 and 12 of 12 runs). ``make survivors`` on release 1.1 passed in the same build after the
+harness change.

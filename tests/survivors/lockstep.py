@@ -47,8 +47,13 @@ def copy(design, patch, folder):
         (folder / source).parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source, folder / source)
 
+    # the patches name rtl/FILE: apply them in the folder that holds the sources' rtl/
+    roots = {source.parents[1] for source in sources if source.parent.name == "rtl"}
+    if len(roots) != 1:
+        sys.exit(f"{SUMMARY}: {design} lists RTL in {len(roots)} folders, not one")
+    root = folder / roots.pop()
     result = subprocess.run(["patch", "--batch", "--forward", "--fuzz=0", "--silent", "-p1",
-                             "-d", str(folder), "-i", str(Path(patch).resolve())],
+                             "-d", str(root), "-i", str(Path(patch).resolve())],
                             capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"{SUMMARY}: {patch} does not apply to the partition's RTL\n{result.stdout}{result.stderr}")
