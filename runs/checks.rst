@@ -279,6 +279,9 @@ GDS c764f522 and d0efd829, which a fresh build of the same commit repeated), sin
        planted fault fails
    * - idle assertions (``make lp-idle``)
      - pass on the RTL; the planted fault and the two power-only mutants each make an assertion fire
+   * - idle proof (``make lp-idle-proof``)
+     - the four idle assertions proved on the RTL by pdr (7 s); the planted fault gives a counterexample
+       in cycle 6
    * - lockstep of releases 1.4 and 1.6
      - 2,000,000 cycles, every output equal, the gate closed 5,122 times; the planted fault fails at
        cycle 45,296
