@@ -139,6 +139,7 @@ include flow/g125_trial.mk
 include flow/lp.mk
 include flow/lp_lockstep.mk
 include flow/lp_idle_proof.mk
+include flow/lp_seq_equivalence.mk
 include flow/power.mk
 
 # every level from its sources to GDS and the whole sign-off run of each:

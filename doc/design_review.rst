@@ -741,9 +741,11 @@ rates, and the top outline (3,620 x 2,262 um at 1.60:1).
        pass the testbench.
      - minor
      - A lockstep simulation of release 1.4's and 1.6's partitions compares every output on every
-       cycle under random traffic with long idle gaps and stalls. A formal proof against release
-       1.4 was tried and not reached.
-     - make lp-lockstep and lp-lockstep-bad; make lp-equivalence-1.4 (no answer)
+       cycle under random traffic with long idle gaps and stalls, and the partition's RTL is
+       proved equal to release 1.4's from reset by an induction with open tools. The equivalence
+       checker's own run gives no answer.
+     - make lp-lockstep and lp-lockstep-bad; make lp-seq-equivalence and lp-seq-equivalence-bad;
+       make lp-equivalence-1.4 (no answer)
    * - L13
      - The edge at which a register port access first changes a gated register was not given.
      - note

@@ -143,7 +143,7 @@ lp-signoff: lp-views
 lp-equivalence: lp-views
 	$(lp_make) part-final-equivalence top-final-equivalence
 
-lp-checks: lp-equivalence lp-lef-pins lp-lef-pins-bad lp-idle lp-idle-bad lp-idle-mutants lp-idle-proof \
+lp-checks: lp-equivalence lp-seq-equivalence lp-seq-equivalence-bad lp-lef-pins lp-lef-pins-bad lp-idle lp-idle-bad lp-idle-mutants lp-idle-proof \
   lp-idle-proof-bad lp-lockstep lp-lockstep-bad \
   power power-bad $(LP_PART_DIR)/5_place_chains.txt $(LP_TOP_DIR)/5_place_chains.txt
 	$(lp_make) checks check-spares check-antennas top-extra-drc

@@ -274,6 +274,9 @@ GDS c764f522 and d0efd829, which a fresh build of the same commit repeated), sin
    * - equivalence
      - both final netlists EQUIVALENT to release 1.6's RTL; against release 1.4's RTL no answer
        (``make lp-equivalence-1.4``, exit 2, not part of ``make lp-checks``)
+   * - sequential equivalence with release 1.4 (``make lp-seq-equivalence``)
+     - release 1.6's partition RTL equal to release 1.4's from reset: 4 invariants by pdr, the step
+       by SAT, 10 cycles from reset (180 s); the planted fault differs at the ports in cycle 6
    * - LEF pins
      - trk_part 402 pins with 493 shapes and trk_top 394 pins with 710 shapes, as in release 1.4; the
        planted fault fails

@@ -224,7 +224,44 @@ lp-equivalence``), and sign-off's equiv and rtl checks pass at both levels. Agai
 it found no relation between the registers, or ran out of its budget, or stopped on registers without a
 partner. With the banks behind the gate (attempt 2) it found a difference at their clock pins.
 
-The lockstep simulation (``make lp-lockstep``) stands in: release 1.4's and 1.6's partitions, side by
+Open tools then proved release 1.6's partition RTL equal to release 1.4's in every cycle from reset
+(``make lp-seq-equivalence``, Yosys with ABC's pdr and Yosys's SAT solver), which with the netlist
+proofs above shows both partition netlists equal to release 1.4's function; the top's RTL is release
+1.4's, and its netlist proof treats the partition as a black box. The model ties the scan inputs
+low, turns each gated register into a register on clk with its gate's enable as clock enable (exact
+in a cycle model), cuts both state memory banks at their pins (every input pin compared, read data
+shared), and holds every partition reset for at least two cycles. The proof is an induction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - part
+     - statement
+     - result
+   * - invariants of release 1.6
+     - with the partition out of reset and the filter inactive, no fire, delayed fire or lane
+       product bit is set and no filter request is pending; each output FIFO's count stays within
+       its array
+     - 4 proved by pdr from reset (7 s, 0 s, 159 s together)
+   * - step
+     - both releases read the same value of each of the 175 registers that they share by name and
+       the same inputs; with release 1.6's invariants assumed, every port, every bank pin and every
+       shared register's next value agree (release 1.6's settle counter is free within the
+       invariants)
+     - proved by SAT (131 s); a state with the gate closed out of reset meets the invariants
+   * - base
+     - shared start values; 10 cycles from reset run side by side as a check of the model
+     - no difference (54 s)
+
+The whole run takes 180 s in the working build. Its planted fault, the register port's busy flag left
+out of the gate's enable, gives a step counterexample and a port difference from reset in cycle 6
+(``make lp-seq-equivalence-bad``). The proof does not cover scan mode, resets shorter than two
+cycles, the gate's timing and glitches, or the SRAM macros themselves, whose contents are assumed to
+start equal in both releases. The equivalence checker's own run (``make lp-equivalence-1.4``) stays
+without an answer and outside ``make lp-checks``.
+
+The lockstep simulation (``make lp-lockstep``) came first: release 1.4's and 1.6's partitions, side by
 side on the same inputs for 2,000,000 cycles of random traffic, gave the same outputs on every cycle,
 with the gate closing 5,122 times. Seven more seeds
 of 2,000,000 cycles each, run outside make, passed as well. Its planted fault, the command FIFO term
