@@ -260,10 +260,13 @@ Release 1.6
 ``make lp-checks`` runs every check of ``make checks`` on release 1.6's layouts, adds the spare
 report, the strict antenna check, the kit's extra DRC rules on the top's GDS, the equivalence of both
 final netlists with release 1.6's RTL, the pin comparison of both LEF views with release 1.4's, the
-idle assertions with their planted faults, the lockstep run of releases 1.4 and 1.6 and the power
-measurement with its targets. In this session they ran one by one in the working build (build/,
-GDS c764f522 and d0efd829, which a fresh build of the same commit repeated), since no record run of
-``make signoff`` with release 1.6 was made:
+idle assertions with their planted faults and their proof, the sequential equivalence with release
+1.4, the lockstep run of releases 1.4 and 1.6 and the power measurement with its targets. They first
+ran one by one in the working build (build/, GDS c764f522 and d0efd829), and the table gives those
+results, the proofs' from the working build of a226c50. The record run (build/rec26) and the release
+run (build/rel26) of ``make signoff`` then ran all of them in ``make lp-checks`` at a226c50 and
+passed, with the same figures, the kit's extra DRC rules on the top included (0 violations, 1,551 s
+in the record build):
 
 .. list-table::
    :header-rows: 1

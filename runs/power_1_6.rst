@@ -333,12 +333,75 @@ release 1.4's. Flat timing gives +0.346 ns setup and +0.077 ns hold, and the bou
 the views within 0.023 ns. The top's mutant draw leaves one control mutant uncaught, within its bar
 of 14 of 20.
 
-Not run in this record
-----------------------
+Record and release runs
+-----------------------
 
-The record and release runs of ``make signoff`` with release 1.6 in them were not run: each takes
-longer than the rest of the session that built release 1.6. Release 1.6's project checks ran one by
-one in the working build (runs/checks.rst, section Release 1.6), ``make checks-bad`` among them.
+The record run, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2 TOOL_THREADS=8``, started from a
+clean checkout of 597b0a1 in an empty build folder (build/rec26). The release run, the same with
+--release, started beside it from a clean checkout of 36cbf90 (build/rel26); the commits between
+change only the hand-off targets, which ``make signoff`` does not call. Both runs laid out every
+release afresh, and all twelve GDS of each build equal those of the earlier release builds
+(SHA-256, first eight digits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - level
+     - 1.1
+     - 1.2
+     - 1.3
+     - 1.4
+     - 1.5
+     - 1.6
+   * - trk_part
+     - 86dfd701
+     - 7de5df98
+     - 738cfa34
+     - ce02fd48
+     - 90c43362
+     - c764f522
+   * - trk_top
+     - ccd95d71
+     - e9b0c440
+     - bb72025d
+     - 6d667ea0
+     - 1440d45c
+     - d0efd829
+
+In the record run all twelve configurations gave SIGNOFF PASS with --record, and runs/signoff.csv came
+out unchanged, so the rows that release 1.6's run-by-run record wrote at 0c29cd7 stand as this run's.
+The release run's sign-offs ran ahead of the record run's, so its make was held, by stopping the make
+process between two sign-off runs, until the record run had passed trk_part_lp and then trk_top_lp
+and the record file was seen to be unchanged. Each release 1.6 sign-off under --release therefore
+followed the record run's sign-off of the same configuration. All twelve configurations gave SIGNOFF
+PASS under --release, every recorded figure within 2%::
+
+  SIGNOFF PASS trk_part_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS trk_top_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS trk_part_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS trk_top_lp: 31 passed; not applicable: frozen, rebuilt, faults
+
+Before their release 1.6 checks began, both checkouts were brought to a226c50, which adds
+``make lp-idle-proof``, ``make lp-seq-equivalence`` and their bad inputs to ``make lp-checks`` and
+changes only checks, tests and documents. The project checks of every release then passed in both
+runs, release 1.6's included: the equivalence proofs, the sequential equivalence with release 1.4,
+the LEF pins, the idle assertions, their proof and the power-only mutants, the lockstep run, the
+power measurement of releases 1.4 and 1.6 with its targets, the reset checks and sweeps, scan,
+utilization, grid currents, flat timing, boundary paths, views, SDC, GDS, spares, strict antennas
+and the kit's extra DRC rules on the top. The record build's power tables equal those of
+runs/power_breakdown_1_6.txt line for line (release 1.4 measured again in the same build).
+The kit's extra DRC rules on release 1.6's top gave 0 violations in both runs (1,551 s and 1,581 s),
+and the summary lines of release 1.6's checks are the same in both logs apart from run times. The
+record run took 290 minutes and the release run 320, whose make was held for 80 minutes before its
+release 1.6 sign-offs while the sign-offs that it had started went on.
+``make handoff`` in the record build then wrote release 1.6's views, equal to those of
+``make handoff-lp``, with the memory inventory's twelve RM_IHPSG13_1P_512x64_c2_bm_bist, and
+``make handoff-metal`` wrote release 1.4's (GDS ce02fd48 and 6d667ea0).
+
+Other runs
+----------
+
 The first call of ``make survivors`` for release 1.6, through ``make lp-run``, mixed release 1.1's
 design file (designs/trk_part.json) with release 1.6's RTL and failed for that reason alone.
 ``make lp-survivors`` now runs the harness on release 1.6's design file, RTL and testbench (the

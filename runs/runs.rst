@@ -181,6 +181,11 @@ part-lp-3 signoff, --release      6aced7e     sign-off         +0.348    0.000  
 top-lp-4 signoff, --release       6aced7e     sign-off         +0.756    0.000    +0.062  0         0      404,141
 top-lp DRC, extra rules           6aced7e     sign-off (drc)   --        --       --      --        0      404,141
 top-g125 DRC, extra rules         0c29cd7     sign-off (drc)   --        --       --      --        0      396,160
+part-lp-3 record run (rec26)      597b0a1     sign-off         +0.348    0.000    +0.057  0         0      634,775
+top-lp-4 record run (rec26)       597b0a1     sign-off         +0.756    0.000    +0.062  0         0      404,141
+part-lp-3 release run (rel26)     36cbf90     sign-off         +0.348    0.000    +0.057  0         0      634,775
+top-lp-4 release run (rel26)      36cbf90     sign-off         +0.756    0.000    +0.062  0         0      404,141
+top-lp DRC, extra rules (rec26)   a226c50     sign-off (drc)   --        --       --      --        0      404,141
 ================================  ==========  ===============  ========  =======  ======  ========  =====  =======
 
 The g125 rows (release 1.5) each rebuilt the partition from synthesis at 8.0 ns, in the trial
@@ -197,7 +202,8 @@ The lp rows (release 1.6) were laid out in the working build (build/) and judged
 and electrical checks between layouts; runs/power_1_6.rst records them. top-lp-2 failed the clock
 slew at the moved bank pins, and the whole sign-off of top-lp-4 failed its levels check alone, because
 the partition's sources changed after the partition's run; both levels were signed off again (see
-runs/power_1_6.rst).
+runs/power_1_6.rst). The rec26 and rel26 rows are the record and release runs of ``make signoff`` from clean
+checkouts, with all twelve configurations of releases 1.1 to 1.6; their checks ran at a226c50.
 
 The spare rows (release 1.3) ran on release 1.2's routed databases and the metal rows (release 1.4)
 on the spare rows' databases, in build/w17, a copy of the release 1.2 build; runs/spares_1_3.rst and
