@@ -375,7 +375,7 @@ The release run's sign-offs ran ahead of the record run's, so its make was held,
 process between two sign-off runs, until the record run had passed trk_part_lp and then trk_top_lp
 and the record file was seen to be unchanged. Each release 1.6 sign-off under --release therefore
 followed the record run's sign-off of the same configuration. All twelve configurations gave SIGNOFF
-PASS under --release, every recorded figure within 2%::
+PASS under --release, every recorded figure within 2%. Release 1.6's lines, the record run's first::
 
   SIGNOFF PASS trk_part_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
   SIGNOFF PASS trk_top_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
