@@ -169,7 +169,8 @@ c = cos 2πθq and s = sin 2πθq. The residual δ = θ⁻ − θq (at most 1/51
 gradient, which removes the table's step from the innovation to first order:
 
 * m\ :sub:`c` = a\ :sub:`n`·c and m\ :sub:`s` = a\ :sub:`n`·s (Q.23),
-* h\ :sub:`I` = −2π m\ :sub:`s` and h\ :sub:`Q` = 2π m\ :sub:`c` (Q.20, per cycle),
+* h\ :sub:`I` = −2π m\ :sub:`s` and h\ :sub:`Q` = 2π m\ :sub:`c` (Q.20, per cycle), with 2π as
+  6,588,397, that is 2π·2\ :sup:`20` rounded,
 * ν\ :sub:`I` = z\ :sub:`I` − m\ :sub:`c` − h\ :sub:`I`·δ (Q.23).
 
 Scalar update
@@ -185,9 +186,11 @@ With H = (h, 0, 0), each scalar update computes
 The Q update uses the covariance that the I update left, and its innovation carries the I update's
 phase correction Δθ\ :sub:`I` through the gradient, ν\ :sub:`Q` = z\ :sub:`Q` − m\ :sub:`s` −
 h\ :sub:`Q`·(δ + Δθ\ :sub:`I`), because both updates are linearized about the predicted phase. Δθ\ :sub:`I`
-is kept as a 24-bit value and not taken modulo one cycle, so a large first correction of an
-unconverged channel gives the same result as in floating point. The cross terms use K0·g1, K0·g2
-and K1·g2.
+is kept in the phase unit (2\ :sup:`-16` cycle), saturated to 24 bits and not taken modulo one cycle,
+so a large first correction of an unconverged channel gives the same result as in floating point. The
+phase becomes θ⁻ + Δθ\ :sub:`I` modulo one cycle, ν\ :sub:`Q` uses δ + Δθ\ :sub:`I` saturated to 24
+bits, and the Q update adds its correction to the phase modulo one cycle. The cross terms use K0·g1,
+K0·g2 and K1·g2.
 
 .. list-table:: Working formats
    :header-rows: 1
@@ -204,7 +207,7 @@ and K1·g2.
      - up to 4π\ :sup:`2`
    * - P00, P01, P02 as operands
      - Q.29, Q.30, Q.36
-     - the stored value shifted right by 11, 12 and 12, saturated to 24 bits
+     - the stored value shifted right by 11, 12 and 12, truncated, saturated to 24 bits
    * - g0, g1, g2
      - Q.26, Q.27, Q.33
      - 24 bits
@@ -213,11 +216,13 @@ and K1·g2.
      - 24 bits
    * - ν as an operand
      - Q.19
-     - the 40-bit value shifted right by 4, saturated to 24 bits
+     - the 40-bit value shifted right by 4, truncated, saturated to 24 bits
 
 Multiplier operands are 24-bit signed values. Every product is rounded half up when it is shifted
 to the unit of its result, and every result is saturated to its register's width, except the phase,
-which wraps modulo one cycle.
+which wraps modulo one cycle. A product that is subtracted is negated before it is rounded, so each of
+x + K·ν, P − K·g, 2 − m·y\ :sub:`0` and z − m − h·δ is rounded once, and h\ :sub:`I` is the product of
+−m\ :sub:`s` and 2π.
 
 Amplitude estimate
 ~~~~~~~~~~~~~~~~~~
@@ -232,6 +237,8 @@ Lock flags
 ~~~~~~~~~~
 
 The lock test projects the raw correlation on the predicted phase, p = I·c + Q·s and q = Q·c − I·s.
+Each of I·c, Q·s, Q·c and −I·s is rounded half up to the correlation LSB (c and s in Q1.15), and the
+rounded terms are added.
 An epoch passes when p > 0 and 2\|q\| ≤ p, that is, a phase error within 26.6 degrees. The lock count
 in word 7 goes up by one on a pass and down by one otherwise. It stays at 15 on a pass and at 0 on a
 fail. The new lock count, which the update writes back to word 7, sets both flags of the update. The
@@ -249,8 +256,8 @@ Reciprocal
 ----------
 
 The innovation variance is normalized to S = m·2\ :sup:`E−54` with the mantissa m in [2\ :sup:`22`,
-2\ :sup:`23`) and the exponent E = ⌊log2 S⌋. The seed is read from a table of 64 entries of 12 bits,
-indexed by m[21:16], that holds round(4096 / (1 + (2j + 1)/128)), the value with the smallest
+2\ :sup:`23`), truncated, and the exponent E = ⌊log2 S⌋. The seed is read from a table of 64 entries
+of 12 bits, indexed by m[21:16], that holds round(4096 / (1 + (2j + 1)/128)), the value with the smallest
 relative error over its interval. One Newton step, t = 2 − m·y\ :sub:`0` and y = y\ :sub:`0`·t, both
 in Q1.22, gives 1/m. The gains then take the exponent as a variable right shift of E − 4 (E − 3 for
 K2).
@@ -388,10 +395,10 @@ Each update writes two words to the observation table, at word addresses 2c (bea
      - the new word 0 (phase, frequency and rate)
    * - 1
      - [63:40]
-     - phase variance, P00 / 2\ :sup:`8` limited to 0 to 2\ :sup:`24` − 1, unit 2\ :sup:`-32` cycle\ :sup:`2`
+     - phase variance, P00 shifted right by 8 (truncated), limited to 0 to 2\ :sup:`24` − 1, unit 2\ :sup:`-32` cycle\ :sup:`2`
    * - 1
      - [39:16]
-     - frequency variance, P11 / 2\ :sup:`6` limited to 0 to 2\ :sup:`24` − 1, unit 2\ :sup:`-38`
+     - frequency variance, P11 shifted right by 6 (truncated), limited to 0 to 2\ :sup:`24` − 1, unit 2\ :sup:`-38`
        (cycle/epoch)\ :sup:`2`
    * - 1
      - [15]
@@ -483,7 +490,8 @@ The filter was compared with the same algorithm in double precision on simulated
 case with 30 kHz Doppler and −100 Hz/s, and a launch case that adds accelerations ramped to 5 g and −3 g
 with jerk up to 10 g/s at L1. The noise σ is 2048 LSB, the filter starts from the default covariance
 with a 40 Hz frequency error and 80% of the true amplitude, and the profile uses q = 10\ :sup:`-11`.
-Each run is 8,000 epochs, and the RMS figures exclude the first 1,000.
+Each run is 8,000 epochs, and the RMS figures exclude the first 1,000. Each row is one run of one noise
+sequence. At 35 dB-Hz some other noise sequences do not settle in either filter.
 
 .. list-table:: Floating point against fixed point (``python3 model/study.py compare``)
    :header-rows: 1

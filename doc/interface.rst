@@ -263,7 +263,7 @@ NCO command output
      - channel number c
    * - [54:23]
      - carrier frequency word
-     - unsigned, 32 bits
+     - signed, 2\ :sup:`-24` cycle per epoch, saturated to 32 bits
    * - [22:7]
      - phase correction
      - s16
@@ -298,15 +298,18 @@ requests a swap. The swap exchanges the two buffers at one clock edge and toggle
 that becomes the fill buffer keeps its contents, so a channel that is not updated in the following
 epochs keeps its older words there. The sampling registers reset to 1 and hold that value until the clk
 domain leaves reset, so a strobe that rises during rst_n or in the two cycles after it is not an edge.
-The strobe must be sampled low after the reset before a rise counts.
+The first sample is taken at the third rising edge of clk after rst_n rises. The strobe must be sampled
+low after the reset before a rise counts.
 
 The swap waits while an AXI4 burst is in progress and while an observation pair is half written. While a
 swap waits, axi_arready is low, no new observation pair is started, and STATUS bit 0 reads 1. A burst
 therefore reads one buffer from its first beat to its last, and both words of an update land in the same
 buffer. A rising strobe edge that is sampled while a swap waits, up to the cycle before the swap, is
 merged into that swap. With no wait, the swap takes place at the second rising edge of clk after the
-edge that samples the strobe high. axi_arready is low from the first of these edges until the edge
-after the swap, so a burst whose address is accepted later reads the new readable buffer.
+edge that samples the strobe high. axi_arready is driven low at the first of these edges and high again
+at the edge after the swap. An address offered at the first of these edges is therefore still accepted;
+its burst reads the old readable buffer and the swap waits for it. A burst whose address is accepted
+later reads the new readable buffer.
 
 Both observation words of an update are in the fill buffer no later than 64 cycles after its command has
 been accepted at cmd_ready, provided that no swap waits in that time. A strobe raised later than that
@@ -480,7 +483,7 @@ in their layout and behave alike at the ports and registers.
      - 1
      - channel status
      - the base design with channel status
-   * - 1.4
+   * - 1.4, 1.5, 1.6
      - 2
      - channel status
      - as release 1.3, with the lower phase lock threshold of *Filter numerics*, section Lock flags
@@ -681,8 +684,8 @@ unless the clk side finished it before the reset. In that case it completes norm
 data, but the registers it wrote have been cleared. No access is ever performed twice.
 
 After rst_n rises, the clk domain leaves reset at the second rising edge of clk, and corr_ready and
-axi_arready are high by the fourth. A correlation or a read address offered from the first
-cycle after rst_n rises is taken once the ready rises and is handled normally. Since all channels are
+axi_arready are high at the fourth, so a transfer can take place at that edge. A correlation or a read
+address offered from the first cycle after rst_n rises is taken once the ready rises and is handled normally. Since all channels are
 disabled, such a correlation is dropped and counted. A strobe counts only after it has been sampled low
 by the running clk domain (see Observation table and measurement strobe). An APB access that starts before the sixth pclk edge
 after rst_n rises can still complete with apb_pslverr and no effect.
